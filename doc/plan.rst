@@ -1,0 +1,245 @@
+IQ mismatch estimator (iqme)
+============================
+
+The iqme block estimates the quadrature mismatch of eight receive chains of an FMCW radar and keeps eight complex correction taps for each chain. Four copies serve the SoC's 32 receive chains. The block is implemented flat in ASAP7 as one level named ``iqme``. Revision A runs at 1.02 GHz (period 0.980 ns) and is frozen. Revision B reaches 1.06 GHz (period 0.943 ns) by timing ECO rounds on revision A's routed database, so the RTL is pipelined for 0.943 ns from the start.
+
+In an FMCW receiver, a gain or phase error between the I and Q paths puts an image of every positive beat frequency at the negative one. In the 512-point range spectrum, bin k is imaged onto bin 512 - k (background in "Real-time FPGA-based Radar Imaging for Smart Mobility Systems", section 3, on the range FFT of each sweep). The block correlates each bin with its mirror bin over many chirps. The normalized correlation is the mismatch coefficient, which a solver turns into correction taps.
+
+Data flow
+---------
+
+Every chirp the range FFT delivers the spectra of all eight chains in one burst of 1,024 beats, four bins a beat. The capture writer stores the burst in one of two profile banks, while the correlator reads the previous chirp from the other bank. The read sequencer reads each chain as mirrored pairs and feeds ``LANES`` correlator lanes, one pair per lane per cycle. The lanes form each pair's cross product and power. The accumulator adds them per chain and subband over a frame of chirps into two sums memories. At frame end a sweep freezes the sums into a normalized snapshot. The solver then turns each subband's snapshot into a complex coefficient, projects the coefficients onto eight taps per chain through a programmable matrix, blends the result into the previous taps and streams the new taps out. A byte-wide register ring on its own clock configures the block and reads its status.
+
+.. code-block:: text
+
+   fft_* --> capture --> profile bank A/B --> sequencer --> lanes --> accumulator --> sums memories
+                                                                                          |
+   tap_* <-- tap stream <-- taps memory <-- solver (one multiplier) <-- matrix memory <---+
+   ring_* <--> ring node <--> registers <--> clk side (handshakes)
+
+Pairs and subbands
+------------------
+
+Chain c has 256 pairs. Pair p pairs bin k = p with the mirror bin m = (512 - p) mod 512. Bin 256 is not used. Pair 0 pairs bin 0 (DC) with itself, and bin 0 is not a positive beat, so a constant DC or leakage value would read as a mismatch of 0.5 that does not exist. For this reason the lanes force pair 0's cross product and power to zero. Pair 0 keeps its slot in the schedule, so a chirp still takes 2,048 / ``LANES`` cycles.
+
+Subband s of a chain holds pairs 8s to 8s + 7, so a chain has 32 subbands and the block has 256 accumulator entries, numbered e = 32c + s.
+
+Each of the four bins of a beat is 16-bit I and 16-bit Q, two's complement. Before the products, each value x is rounded to 12 bits, to nearest with ties upward, and saturated::
+
+   r(x) = min(2047, max(-2048, floor((x + 8) / 16)))
+
+With X = a + jb at bin k and Y = c + jd at bin m (all rounded), the lane forms the non-conjugate cross product and the summed power::
+
+   cross = X * Y = (a*c - b*d) + j(a*d + b*c)
+   power = a^2 + b^2 + c^2 + d^2
+
+Per chirp and subband, the cross sum and the power sum are the sums over the subband's eight pairs. With pair 0 forced to zero, pair 0 adds nothing to subband 0.
+
+Rates and lanes
+---------------
+
+``LANES`` is a parameter of the top level, 3 or 4. Lane n of cycle i takes pair index q = ``LANES`` * i + n of the chirp, where q runs over the chirp's 2,048 pairs in chain order (q = 256c + p). A chirp therefore takes ceil(2,048 / ``LANES``) cycles of lane work plus pipeline fill, and the fill is at most 32 cycles.
+
+With four lanes, the lanes take the four bins of one low-half word and their four mirrors in each cycle, all of one chain and one subband. The mirrors of low word w are bins 512 - 4w down to 509 - 4w, which straddle two mirror words, so the sequencer reads mirror words in descending order and keeps the last bin of the previous word. With three lanes a gearbox realigns the words, and an update can close one subband and open the next in the same cycle.
+
+The register ``CHIRP_CYCLES`` gives the correlation time of the most recent chirp, counted from the cycle of its first profile read to the cycle of its last sums write, both included. The specification's throughput bound is ``CHIRP_CYCLES`` - 2,048 / ``LANES`` <= 32.
+
+.. list-table:: Schedule of one chirp period with back-to-back bursts, LANES = 4
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+     - Resource
+   * - Capture of chirp i
+     - 1,024
+     - write bank i mod 2
+   * - Correlation of chirp i, during capture of chirp i + 1
+     - 512 + fill
+     - read bank i mod 2, sums port every cycle
+   * - Frame-end sweep
+     - 512 + fill
+     - sums port every cycle
+   * - Solve
+     - see below
+     - one multiplier, sums port in idle cycles
+
+Capture
+-------
+
+A burst runs chain 0 to chain 7, bins ascending, so beat b carries chain b / 128 and first bin 4(b mod 128). The capture writer keeps the expected chain and bin. A beat whose index is the expected one is written to the write bank, and the expectation advances. A beat with any other index, including a duplicate, a skipped beat or a first bin that is not a multiple of 4, sets ``STATUS.BEAT_ERROR`` and drops the chirp in progress. The writer then expects chain 0, bin 0 again, and a beat that is itself chain 0, bin 0 starts a new chirp at once. A chirp is complete only on the beat of chain 7, bin 508, which also swaps the banks. A reset released in mid-burst, or a short burst, therefore loses only that chirp, and later chirps are never shifted. Gaps in ``fft_valid`` inside a burst are allowed.
+
+A chirp is in progress from its first accepted beat until it is complete or dropped.
+
+Profile banks
+-------------
+
+Each bank has four 256x128 macros. A word holds four bins, bin 4w + j in bits 32j + 31 to 32j, with I in the upper half. Low macros hold the low half (bins 0 to 255) and mirror macros the high half (bins 256 to 511), for chains 0 to 3 in the bottom macro and chains 4 to 7 in the top macro. The word of bin k of chain c lies at address 64 (c mod 4) + (k mod 256) / 4. A chain's low and mirror halves are therefore always in different macros, and each cycle of correlation reads one low and one mirror macro of the read bank while capture writes at most one macro of the write bank.
+
+Accumulator
+-----------
+
+The accumulator adds the lanes' results of each subband and keeps three 40-bit sums per entry: cross real, cross imaginary and power. They sit in two single-port macros, the cross sums (256x128) and the power sums (256x64).
+
+.. list-table:: Sums memory layout at address e
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Content
+   * - cross sums
+     - 39:0, 79:40
+     - cross sum real, imaginary (signed 40-bit)
+   * - cross sums
+     - 103:80, 127:104
+     - snapshot mantissa of the real and the imaginary sum (signed 24-bit)
+   * - power sums
+     - 39:0
+     - power sum (40-bit)
+   * - power sums
+     - 63:40
+     - snapshot mantissa of the power sum (24-bit)
+
+Each update reads entry e in one cycle and writes the new sum back in the next. The 40-bit adders sit between the read data and the write data with no register between, because the single port alternates read and write cycles. The first chirp of a frame writes its sums without adding. Both kinds of write keep the snapshot bits as read. Sums wrap modulo 2^40. A frame of 1,024 chirps of full-scale data reaches at most 2^37 in the power sum, and the cross sums are at most half the power sum in magnitude, so frames of up to 4,096 chirps cannot overflow. Longer frames are outside the specification.
+
+The sweep visits all 256 entries in address order after the last correlation of a closed frame. For each entry it normalizes the three sums by the leading zeros of the power sum P and writes the mantissas into the snapshot bits. With z the number of leading zeros of the 40-bit P::
+
+   if P = 0:  Pm = Cm_re = Cm_im = 0
+   else:      n = z - 1
+              Pm    = bits 39:16 of (P << n)
+              Cm_re = bits 39:16 of (C_re << n), as a signed 40-bit value
+              Cm_im = bits 39:16 of (C_im << n)
+
+For a nonzero P the leading one lands on bit 38, so Pm lies in [2^22, 2^23), and the cross mantissas lie in [-2^22, 2^22]. The sweep runs as a three-cycle pipeline with reads and writes in alternate cycles, so it takes 512 cycles plus fill. Sweep writes keep the sum bits as read.
+
+Frames
+------
+
+A strobe is a rising edge of ``frame_strobe``: a cycle in which it is 1 after a cycle in which it was 0. It sets a close point: at the end of the chirp in progress (when that chirp completes or is dropped), or at the strobe itself when no chirp is in progress. A strobe in the same cycle as a chirp's last beat closes after that chirp. The frame being closed holds every chirp completed after the previous close point and up to this one.
+
+The block is busy from an accepted strobe until the frame's tap stream has ended (or its sweep has ended, when the frame is not solved). A strobe is handled as follows.
+
+1. The block is busy: ``STATUS.OVERRUN`` is set. The frame that this strobe closes is discarded, so the first chirp completed after its close point starts a new frame, which overwrites the sums. The busy frame is not affected.
+2. The block is not busy and the frame being closed has no complete chirp and no chirp in progress: ``STATUS.EMPTY_FRAME`` is set and the strobe is otherwise ignored.
+3. Otherwise the strobe is accepted and the block becomes busy. At the close point, a frame that ended up with no complete chirp (its only chirp was dropped) sets ``STATUS.EMPTY_FRAME`` and the block is no longer busy. Otherwise the frame has ended. ``FRAME_CHIRPS`` records its chirp count, ``MATRIX_LOAD`` and ``STEP`` are sampled, and once the frame's last correlation has finished the sweep runs. Then, if ``MATRIX_LOAD`` was set, ``STATUS.NO_MATRIX`` is set and the frame is not solved. If not, the solve runs and the new taps are streamed out.
+
+A second strobe during the same chirp therefore sets ``OVERRUN`` and leaves the frame of the first strobe to be solved normally. The first correlation of the next frame waits until the sweep is done, which costs at most about 50 cycles against about 480 cycles of slack with back-to-back bursts. Correlation of a chirp starts at most 64 cycles after it completes, so it always ends before the next chirp completes and its bank is written again.
+
+Solver
+------
+
+The solver reads each entry's snapshot only in cycles that the accumulator leaves idle, so it never delays a correlation or the sweep. All its products go through one shared pipelined multiplier of 25 by 19 bits (two's complement). The arithmetic below is exact: every right shift (>>) is an arithmetic shift that rounds toward minus infinity, and sat14 clamps to [-8192, 8191].
+
+For each chain c from 0 to 7, and each subband s from 0 to 31, with (Cr, Ci, P) the snapshot of entry 32c + s:
+
+1. Coefficient w = C / P in Q0.17 (value w / 2^17). If P = 0 then wr = wi = 0. Otherwise a reciprocal Y of P in Q2.16 comes from a 128-entry seed table and two Newton steps::
+
+      Y    = T[bits 21:15 of P],  T[i] = floor((2^26 + 257 + 2i) / (514 + 4i))
+      repeat twice:
+         q = (P * Y) >> 23
+         e = 2^17 - q
+         Y = (Y * e) >> 16
+      wr = (Cr * Y) >> 22
+      wi = (Ci * Y) >> 22
+
+2. Projection. For each tap t from 0 to 7, with the matrix element (Mr, Mi) = M(s, t) in Q1.14 (value M / 2^14)::
+
+      Ar[t] = Ar[t] + Mr*wr - Mi*wi
+      Ai[t] = Ai[t] + Mr*wi + Mi*wr
+
+   The accumulators Ar and Ai are 40 bits wide and start at zero for each chain.
+
+3. Blend. After the chain's 32 subbands, for each tap t with previous tap (Or, Oi) in Q0.13::
+
+      Pr = sat14(Ar[t] >> 18)
+      Nr = sat14(Or + (((Pr - Or) * STEP) >> 8))
+
+   and the same for the imaginary part. ``STEP`` is a 9-bit unsigned register, so the blend step is ``STEP`` / 256 (32, or 1/8, after reset).
+
+A chain whose 32 power snapshots are all zero keeps its taps unchanged and sets its bit in ``ZERO_CHAINS`` and ``STATUS.ZERO_CHAIN``. Without this rule, a chain that is idle for 20 frames at a step of 1/8 would see its taps decay to 7% and lose its correction.
+
+The seed table has 128 entries, so the seed is within 2^-9 of the reciprocal, and two Newton steps take the error below the resolution of Q2.16. Each subband costs 6 products for the coefficient and 32 for the projection, and each chain 16 more for the blend, 9,856 products in all.
+
+After the last chain, the 64 taps are streamed in address order on the tap port. ``STATUS.DONE`` is set and ``SOLVES`` counts up when the last tap has been accepted. After a ``clk`` reset the taps memory is cleared before the first blend, so the first solve blends into zero taps.
+
+Solve time and the shortest solved frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of this section are measured on the RTL and given in the section "Measured rates" below.
+
+Matrix
+------
+
+The 256 complex elements of the projection matrix are written over the ring. Element M(s, t) lies at address 8s + t. The matrix memory is written only while the block is not busy. A write that arrives while the block is busy is refused, sets ``STATUS.MATRIX_REFUSED`` and leaves the memory unchanged, so a solve never mixes two matrices. ``CONTROL.MATRIX_LOAD`` marks a matrix that is not ready. It is set by a ring reset alone, sampled at frame end, and a frame that ends with it set is not solved. Software sets it before a reload and clears it after the last element.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+   * - ``clk``
+     - 0.980 ns (revision A), 0.943 ns (revision B), 10 ns in shift
+     - all datapath registers and the 12 SRAMs
+   * - ``ring_clk``
+     - 10 ns
+     - ring node and register file, asynchronous to ``clk``
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Each passes through a two-stage synchronizer on its own clock, in assertion as well as in release. Every register then sees the reset on the same edge, because an asynchronous reset edge that reached the logic directly would reach each register at a different time and could split a transfer at a port (the tap address reset while its data is not). The logic behind each synchronizer uses synchronous reset, which also suits ASAP7's scan flops, which have no asynchronous reset. A reset input must stay low for at least four cycles of its clock with that clock running.
+
+If the reset input is first sampled high at edge k of its clock, the logic leaves reset at edge k + 2: a transfer sampled at edge k + 2 is accepted, and one sampled at edge k + 1 is dropped. If it is first sampled low at edge j, the logic is in reset from edge j + 2 on, and transfers sampled up to edge j + 1 complete normally.
+
+While ``clk`` is in reset, beats are dropped, strobes are ignored, ``tap_valid`` and ``irq`` are low, and ring reads of ``clk``-side registers return zero with ``RING_ERRORS.CLK_RESET`` set. The sums, profile and matrix memories keep their contents, and the taps memory is cleared after the reset. A ``clk`` reset alone does not change any ring register, so ``CONTROL.MATRIX_LOAD`` keeps its value and the matrix loaded before the reset is still used.
+
+While the ring domain is in reset, the node forwards and decodes nothing, and after the reset it forwards and decodes nothing until ``ring_in_valid`` has been low for a cycle. Its registers return to their reset values, including ``MATRIX_LOAD`` = 1. Configuration crosses to ``clk`` continuously and is sampled at frame end, so a ring reset alone does not disturb a solve in progress. Until the ``clk`` side has received the configuration after its own reset, it treats ``MATRIX_LOAD`` as set.
+
+Crossings
+---------
+
+Every crossing between ``clk`` and ``ring_clk`` uses one of three structures, each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Structure
+   * - ``rst_n``, ``ring_rst_n``
+     - two-stage reset synchronizer (``iqme_reset_sync``)
+   * - ``clk`` reset state to the ring
+     - two-stage synchronizer (``iqme_sync``)
+   * - configuration to ``clk``, commands to ``clk``, status copies to the ring
+     - four-phase handshake (``iqme_handshake``): the sender holds its data register stable while the request is high; the receiver takes the data when its synchronized request rises
+
+A four-phase handshake survives a reset of either side: a sender in reset drops its request, and a receiver in reset drops its acknowledge and takes the held data again once it leaves reset. Every ``clk``-side value that the ring can read has a copy in the ring domain, so a read never waits on ``clk``.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every register is a scan flop on one of 16 chains, 15 on ``clk`` and one on ``ring_clk``, stitched by location and balanced within each clock. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted output, so chains invert between stages. Clock gates are ICG cells whose test enable is ``scan_en``.
+
+Clock gates
+-----------
+
+Every SRAM's clock passes an ICG cell enabled by its chip enable, so idle macros draw no clock power. This matters most for the profile banks, of which at most five macros are active in a cycle.
+
+Floorplan
+---------
+
+The core is sized from a utilization of 52%, counting standard cells, taps and macros, at an aspect ratio of 1.2:1 with the long side east-west. The macros take 13,781 um2. With about 7,000 um2 of placed cells the core is about 219 x 183 um. The final outline follows the first synthesis's measured cell area and is then locked.
+
+.. code-block:: text
+
+    north: tap pins                       [taps]
+    +-----+------+-----+-----+------+-----+---------------+--------+
+    | A1  |      | B1  | C1  |      | D1  |    solver     | matrix |
+    | MY  |spine | R0  | MY  |spine | R0  |   multiplier  +--------+
+    |     |  A   |     |     |  B   |     |   lanes       | cross  |
+    +-----+      +-----+-----+      +-----+               | sums   |
+    | A0  |      | B0  | C0  |      | D0  |  accumulator  +--------+
+    | MY  |      | R0  | MY  |      | R0  |               | power  |
+    +-----+------+-----+-----+------+-----+-----ring------+--------+
+    clk (south-west corner)      south: ring, strobe, irq pins
+
+Columns A and B are bank A, with the low macros west and the mirror macros east of spine A, so a lane's two reads come from opposite sides of one channel. Columns C and D are bank B around spine B. Every macro has its pins on one edge, so the west macro of each pair is mirrored (MY) to face the spine. Each spine holds its bank's write register, the bottom or top read select and a read register, so each bank has one write stream and one read stream. The range FFT pins lie mid-height on the west edge, the lanes and the adder tree east of spine B, the sums macros in the east column with their pins facing the accumulator, the matrix above them beside the solver, and the taps macro at the north edge next to the tap pins. Signals that cross the columns use M5 to M7, which the SRAMs leave free.
