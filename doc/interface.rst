@@ -175,7 +175,7 @@ A reset input must be held low for at least four cycles of its clock while that 
      - beats dropped, strobes ignored, ``tap_valid`` = 0, ``irq`` = 0; ring reads of ``clk``-side registers return 0 and set ``RING_ERRORS.CLK_RESET``, and writes of ``MATRIX_DATA`` and ``STATUS`` are dropped with the same flag
      - every ring register, ``MATRIX_LOAD`` included; matrix, profile and sums memories. The taps memory is cleared after the reset
    * - ``ring_rst_n``
-     - ``ring_out_valid`` = 0; after the reset the node forwards and decodes nothing until ``ring_in_valid`` has been low for a cycle
+     - ``ring_out_valid`` = 0; after the reset the node forwards and decodes nothing until ``ring_in_valid`` has been sampled 0, where a 0 at the last edge in reset counts, so a packet whose header is sampled at edge k + 2 is taken
      - the ``clk`` side: a capture, correlation, sweep, solve or tap stream in progress goes on, with the configuration sampled at its frame end. Ring registers return to their reset values
 
 Range FFT input
@@ -191,9 +191,9 @@ After each solve the block streams all 64 taps, address 0 to 63, as a valid/read
 Frame strobe and interrupt
 --------------------------
 
-A strobe is an edge at which ``frame_strobe`` is sampled 1 after it was sampled 0 at the edge before. After a ``clk`` reset a strobe needs ``frame_strobe`` to have been sampled 0 first. The specification's section "Frames" gives what a strobe does.
+A strobe is an edge at which ``frame_strobe`` is sampled 1 after it was sampled 0 at the edge before, both edges outside reset. So after a reset that ends at edge k + 2 the first strobe can come at edge k + 3. The specification's section "Frames" gives what a strobe does.
 
-``irq`` is 1 while any bit of ``STATUS`` is set whose bit in ``IRQ_ENABLE`` is set. It follows ``STATUS`` one ``clk`` cycle later.
+A ``STATUS`` bit is set within 8 ``clk`` cycles of the event at the ports that causes it. ``irq`` is 1 while any bit of ``STATUS`` is set whose bit in ``IRQ_ENABLE`` is set, and it follows ``STATUS`` one ``clk`` cycle later.
 
 Register ring
 -------------
@@ -232,7 +232,7 @@ A node handles the header as follows.
      - ``DONE`` = 1
      - this node is addressed
 
-An addressed read replaces the four data bytes with the register's value, taken once at the edge that samples the address byte. An addressed write is carried out at the edge at which ``ring_in_valid`` is sampled 0 after exactly six bytes, and its data bytes are forwarded unchanged. A run of any other length is forwarded as received (with the header changed as above), and no write in it is carried out, so every node downstream drops it as well. A read has no side effect.
+An addressed read replaces the four data bytes with the register's value, taken once at the edge that samples the address byte. A read of an address that is not in the map returns 0. An addressed write is carried out at the edge at which ``ring_in_valid`` is sampled 0 after exactly six bytes, and its data bytes are forwarded unchanged. A run of any other length is forwarded with the same changes as a packet (header, and read data for an addressed read), but no write in it is carried out, so every node downstream drops it as well. A read has no side effect.
 
 Registers
 ---------
@@ -281,7 +281,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
      - ``MATRIX_DATA``
      - W
      -
-     - bits 31:16 real, 15:0 imaginary part of the element at ``MATRIX_ADDR``; each write sends the element to the ``clk`` side and increments ``MATRIX_ADDR`` modulo 256. Reads return 0
+     - bits 31:16 real, 15:0 imaginary part of the element at ``MATRIX_ADDR``; each write sends the element to the ``clk`` side and increments ``MATRIX_ADDR`` modulo 256, also when the element is then refused or dropped, so later elements keep their places. Reads return 0
    * - 0x08
      - ``STATUS``
      - R, W1C
@@ -318,7 +318,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
      - 0x0
      - sticky ring-side flags, see below
 
-Addresses 0x08 to 0x0D are ``clk``-side values. The ring reads a copy of each in the ring domain, which follows the ``clk`` value within 12 ``ring_clk`` cycles. ``CONTROL``, ``STEP`` and ``IRQ_ENABLE`` reach the ``clk`` side within 12 ``ring_clk`` cycles of a write. A write of ``MATRIX_DATA`` or ``STATUS`` is carried out on the ``clk`` side within 6 ``ring_clk`` cycles, so writes at the shortest packet spacing of seven cycles never wait on each other.
+Addresses 0x08 to 0x0D are ``clk``-side values. The ring reads a copy of each in the ring domain, which follows the ``clk`` value within 12 ``ring_clk`` cycles. ``CONTROL``, ``STEP`` and ``IRQ_ENABLE`` reach the ``clk`` side within 12 ``ring_clk`` cycles of a write. A write of ``MATRIX_DATA`` or ``STATUS`` is carried out on the ``clk`` side within 6 ``ring_clk`` cycles, and the next one can follow 6 cycles later, so writes at the shortest packet spacing of seven cycles never wait on each other. These bounds hold with ``clk`` at its function-mode period. After the ``clk`` domain leaves reset, the ring still treats it as in reset for up to 16 ``ring_clk`` cycles, until a fresh copy of the status has crossed.
 
 .. list-table:: STATUS
    :header-rows: 1

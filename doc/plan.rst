@@ -68,7 +68,7 @@ Capture
 
 A burst runs chain 0 to chain 7, bins ascending, so beat b carries chain b / 128 and first bin 4(b mod 128). The capture writer keeps the expected chain and bin. A beat whose index is the expected one is written to the write bank, and the expectation advances. A beat with any other index, including a duplicate, a skipped beat or a first bin that is not a multiple of 4, sets ``STATUS.BEAT_ERROR`` and drops the chirp in progress. The writer then expects chain 0, bin 0 again, and a beat that is itself chain 0, bin 0 starts a new chirp at once. A chirp is complete only on the beat of chain 7, bin 508, which also swaps the banks. A reset released in mid-burst, or a short burst, therefore loses only that chirp, and later chirps are never shifted. Gaps in ``fft_valid`` inside a burst are allowed.
 
-A chirp is in progress from its first accepted beat until it is complete or dropped.
+A chirp is in progress from its first accepted beat until it is complete or dropped. A strobe in the same cycle as a chirp's first beat finds that chirp in progress.
 
 Profile banks
 -------------
@@ -120,9 +120,9 @@ The block is busy from an accepted strobe until the frame's tap stream has ended
 
 1. The block is busy: ``STATUS.OVERRUN`` is set. The frame that this strobe closes is discarded, so the first chirp completed after its close point starts a new frame, which overwrites the sums. The busy frame is not affected.
 2. The block is not busy and the frame being closed has no complete chirp and no chirp in progress: ``STATUS.EMPTY_FRAME`` is set and the strobe is otherwise ignored.
-3. Otherwise the strobe is accepted and the block becomes busy. At the close point, a frame that ended up with no complete chirp (its only chirp was dropped) sets ``STATUS.EMPTY_FRAME`` and the block is no longer busy. Otherwise the frame has ended. ``FRAME_CHIRPS`` records its chirp count, ``MATRIX_LOAD`` and ``STEP`` are sampled, and once the frame's last correlation has finished the sweep runs. Then, if ``MATRIX_LOAD`` was set, ``STATUS.NO_MATRIX`` is set and the frame is not solved. If not, the solve runs and the new taps are streamed out.
+3. Otherwise the strobe is accepted and the block becomes busy. At the close point, a frame that ended up with no complete chirp (its only chirp was dropped) sets ``STATUS.EMPTY_FRAME`` and the block is no longer busy. Otherwise the frame has ended. ``FRAME_CHIRPS`` records its chirp count, ``MATRIX_LOAD`` and ``STEP`` are sampled, and if ``MATRIX_LOAD`` is set, ``STATUS.NO_MATRIX`` is set at once and the frame will not be solved. Once the frame's last correlation has finished the sweep runs, and then, unless the frame is not to be solved, the solve runs and the new taps are streamed out.
 
-A second strobe during the same chirp therefore sets ``OVERRUN`` and leaves the frame of the first strobe to be solved normally. The first correlation of the next frame waits until the sweep is done, which costs at most about 50 cycles against about 480 cycles of slack with back-to-back bursts. Correlation of a chirp starts at most 64 cycles after it completes, so it always ends before the next chirp completes and its bank is written again.
+A second strobe during the same chirp therefore sets ``OVERRUN`` and leaves the frame of the first strobe to be solved normally. When the close points of two strobes fall on the same chirp end, the earlier strobe's frame takes the chirp, so the later strobe closes an empty frame. For example, an overrun strobe during chirp k, the end of the busy window, and an accepted strobe still during chirp k give a discarded frame holding chirp k and then ``EMPTY_FRAME``. The first correlation of the next frame waits until the sweep is done, which costs at most about 50 cycles against about 480 cycles of slack with back-to-back bursts. Correlation of a chirp starts at most 64 cycles after it completes with four lanes, and at most 200 with three, so it always ends before the next chirp completes and its bank is written again.
 
 Solver
 ------
@@ -191,9 +191,9 @@ Clocks and resets
 
 If the reset input is first sampled high at edge k of its clock, the logic leaves reset at edge k + 2: a transfer sampled at edge k + 2 is accepted, and one sampled at edge k + 1 is dropped. If it is first sampled low at edge j, the logic is in reset from edge j + 2 on, and transfers sampled up to edge j + 1 complete normally.
 
-While ``clk`` is in reset, beats are dropped, strobes are ignored, ``tap_valid`` and ``irq`` are low, and ring reads of ``clk``-side registers return zero with ``RING_ERRORS.CLK_RESET`` set. The sums, profile and matrix memories keep their contents, and the taps memory is cleared after the reset. A ``clk`` reset alone does not change any ring register, so ``CONTROL.MATRIX_LOAD`` keeps its value and the matrix loaded before the reset is still used.
+While ``clk`` is in reset, beats are dropped, strobes are ignored, ``tap_valid`` and ``irq`` are low, the frame in progress is discarded (the first chirp completed after the reset starts a new frame), and ring reads of ``clk``-side registers return zero with ``RING_ERRORS.CLK_RESET`` set. The sums, profile and matrix memories keep their contents, and the taps memory is cleared after the reset. A ``clk`` reset alone does not change any ring register, so ``CONTROL.MATRIX_LOAD`` keeps its value and the matrix loaded before the reset is still used.
 
-While the ring domain is in reset, the node forwards and decodes nothing, and after the reset it forwards and decodes nothing until ``ring_in_valid`` has been low for a cycle. Its registers return to their reset values, including ``MATRIX_LOAD`` = 1. Configuration crosses to ``clk`` continuously and is sampled at frame end, so a ring reset alone does not disturb a solve in progress. Until the ``clk`` side has received the configuration after its own reset, it treats ``MATRIX_LOAD`` as set.
+While the ring domain is in reset, the node forwards and decodes nothing, and after the reset it forwards and decodes nothing until ``ring_in_valid`` has been sampled low (a low at the last edge in reset counts), so the tail of a packet cut by the reset is ignored. Its registers return to their reset values, including ``MATRIX_LOAD`` = 1. Configuration crosses to ``clk`` continuously and is sampled at frame end, so a ring reset alone does not disturb a solve in progress. Until the ``clk`` side has received the configuration after its own reset, it treats ``MATRIX_LOAD`` as set.
 
 Crossings
 ---------
@@ -212,7 +212,7 @@ Every crossing between ``clk`` and ``ring_clk`` uses one of three structures, ea
    * - configuration to ``clk``, commands to ``clk``, status copies to the ring
      - four-phase handshake (``iqme_handshake``): the sender holds its data register stable while the request is high; the receiver takes the data when its synchronized request rises
 
-A four-phase handshake survives a reset of either side: a sender in reset drops its request, and a receiver in reset drops its acknowledge and takes the held data again once it leaves reset. Every ``clk``-side value that the ring can read has a copy in the ring domain, so a read never waits on ``clk``.
+A four-phase handshake survives a reset of either side alone. A receiver in reset may lower its acknowledge but never raises it, so a transfer taken just before the reset is not taken twice, and one that was crossing when the reset began is taken once, after it. A sender in reset drops its request. The status sender on ``clk`` then waits 48 ``clk`` cycles (about four ``ring_clk`` cycles) before it sends again, because the slower ring side must see the dropped request low before a new one can be told apart from it. Every ``clk``-side value that the ring can read has a copy in the ring domain, so a read never waits on ``clk``.
 
 Modes and scan
 --------------

@@ -1,0 +1,76 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements. Concrete cases were worked through it in ordinary operation, at limits, errors and mode changes, and against the budgets. A second reading added the cases S1 to S3. The table keeps each fault that held, its fix in the specification, and the test or run that covers it. A bench run is named by its plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Frames of one or two chirps. A strobe after frame N closed but before its solve started, or two strobes in one burst, let the next sweep overwrite N's snapshots during the solve, or solved an empty frame on stale sums, with no overrun flag.
+     - high
+     - The block is busy from an accepted strobe through sweep, solve and tap stream, and a strobe in that window is an overrun. A frame with no complete chirp is ignored and flagged.
+     - ``test=frames``
+   * - R2
+     - Back-to-back bursts with four lanes keep the sums port busy 544 of every 1,024 cycles. A solver that reads a snapshot every 38 multiplier cycles then takes about 19,500 cycles, so short frames always overrun.
+     - high
+     - The solver prefetches snapshots in idle cycles, and the specification states the shortest frame that is solved at back-to-back bursts.
+     - ``test=frames`` (frames of 16, 20 and 24 chirps)
+   * - R3
+     - ``rst_n`` released at beat 600 of a burst. A beat counter would then swap banks at beat 599 of every later burst and pair data of two chirps without any flag. A 1,023-beat burst does the same.
+     - high
+     - Fixed burst order. The capture writer checks each beat's index, drops and flags a chirp out of order, waits for chain 0, bin 0, and swaps banks only on chain 7, bin 508.
+     - ``test=errors``
+   * - R4
+     - A matrix reload over the ring takes about 15,700 ``clk`` cycles, longer than a solve, and shares the matrix macro's single port with the solver, so one solve could mix two matrices. At power-up the first frame end would solve with an undefined matrix.
+     - medium
+     - ``MATRIX_LOAD``, set by a ring reset and sampled at frame end, stops the solve of a frame. A matrix write while busy is refused with ``MATRIX_REFUSED``.
+     - ``test=errors``, and an assertion in the solver that no cycle carries a ring write and a solver read of the matrix
+   * - R5
+     - The node forwards each byte one ``ring_clk`` cycle later, so read data must be ready within 10 ns, while a handshake to ``clk`` and back takes at least 13 ns.
+     - medium
+     - Every ``clk``-side value that the ring can read has a ring-domain copy kept current by a handshake.
+     - ``test=ring``; sign-off check ``crossings``
+   * - R6
+     - ``ring_rst_n`` pulsed during the data bytes of a packet for a node downstream. Those nodes see a short packet and stay two bytes off.
+     - medium
+     - Packets are framed by ``ring_in_valid``: exactly six bytes, then a gap. Runs of other lengths are dropped, and after its reset a node decodes nothing until ``ring_in_valid`` has been low.
+     - ``test=resets``
+   * - R7
+     - With the clock entering at the south-west corner of a 219 x 183 um core, RVT clock cells and the platform's clock wire estimate give 355 to 450 ps of insertion delay, and gated branches add skew.
+     - medium
+     - LVT clock cells, clock wires estimated and routed on M5 and M6, gated branches at equal depth below the trunk taps, SRAM clock advance only inside the skew that the flops leave.
+     - Skew and insertion script on the first clock-tree database (not run yet)
+   * - R8
+     - Sign-off adds the specified macro power to each macro's Liberty power, so the macros count about 76 mW instead of 40.5 mW and the profile columns draw up to about 5 W/mm2. A grid drawn for 1.7 W/mm2 reads about 4.5% of drop.
+     - medium
+     - The macro powers stay as specified. Every SRAM clock passes an ICG on its chip enable, and the strap pitch is derived over the profile columns.
+     - ``signoff run --only power,ir`` on the first routed database (not run yet)
+   * - R9
+     - A chain with all-zero input for 20 frames at a step of 1/8 sees its taps decay to 7%, so the correction is gone when the chain returns.
+     - low
+     - A chain whose power snapshots are all zero keeps its taps and sets its ``ZERO_CHAINS`` bit.
+     - ``test=zero_chain``
+   * - S1
+     - Pair 0 correlates the DC bin with itself. A constant DC value of 1000 + j0 gives w = 0.5 in subband 0 on a chain without mismatch, and a model written from the plan agrees.
+     - medium
+     - Pair 0 keeps its slot but its cross product and power are forced to zero.
+     - ``test=limits`` (DC-only input)
+   * - S2
+     - ``rst_n`` asserted asynchronously into synchronous-reset logic reaches each register at a different time. The tap address can reset while tap data and valid load, giving one false transfer to address 0.
+     - high
+     - Both reset synchronizers synchronize assertion as well as release, and only their outputs drive the synchronous resets, as an ordinary single-cycle path.
+     - ``test=resets`` (reset asserted during a tap stream); sign-off check ``crossings`` (reset scheme)
+   * - S3
+     - After a reset of one domain alone the two sides can disagree on ``MATRIX_LOAD`` and ``STEP``: a ``clk`` copy reset to load = 1 leaves every later frame unsolved while the ring reads load = 0.
+     - medium
+     - Only a ring reset sets ``MATRIX_LOAD``. The configuration crosses continuously, so it reaches ``clk`` again after either reset, and ``clk`` treats load as set until it arrives.
+     - ``test=resets``
+
+These held under the review's cases: 40-bit sums over 1,024 full-scale chirps, 24-bit snapshot mantissas, the mirror-word mapping with bin 0 and the unused bin 256, strict read and write alternation on the sums port for three and four lanes, the sweep's wait against the bank-swap slack, the 620 ps read, add and write-back budget, the outline and the macro stacks, pin counts per edge, and a cell count near 47,000 for four lanes.
