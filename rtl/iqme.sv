@@ -1,6 +1,6 @@
 // iqme top level: units, SRAM macros and reset synchronizers
 module iqme #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
