@@ -25,6 +25,14 @@ MAX_FRAMES = 64
 # A matrix load takes 258 packets of 7 ring_clk cycles, about 18,500 clk cycles.
 LOAD_BURSTS = 21
 
+# clk slower than in function mode, and the idle ring_clk cycles that each
+# MATRIX_DATA write then needs so that the previous one has crossed
+SLOW_CLOCK_PS = 9100
+SLOW_LOAD_GAP = 12
+
+# clk so slow that a command is still in its synchronizer when the next packet ends
+STALLED_CLOCK_PS = 100000
+
 # register addresses
 ID, PARAMS, CONTROL, STEP, IRQ_ENABLE = 0x00, 0x01, 0x02, 0x03, 0x04
 MATRIX_ADDR, MATRIX_DATA = 0x05, 0x06
@@ -217,6 +225,10 @@ class Script:
     def rsync(self):
         self.emit("rsync")
 
+    def clock(self, picoseconds):
+        """clk period in ps from here on, 0 for the function-mode period."""
+        self.emit("clock", picoseconds)
+
     # ring side
 
     def rw(self, address, data):
@@ -232,8 +244,11 @@ class Script:
     def rwait_clk_reset(self):
         self.emit("rwait_clk_reset")
 
-    def mload(self, index):
-        self.emit("mload", index)
+    def mload(self, index, gap=0):
+        if gap:
+            self.emit("mload", index, gap)
+        else:
+            self.emit("mload", index)
         for address, element in enumerate(self.matrices[index]):
             self.model.write_matrix(address, element)
 
@@ -242,6 +257,10 @@ class Script:
         if not refused:
             for address in range(first, first + count):
                 self.model.write_matrix(address, self.matrices[index][address])
+
+    def rstatus2(self, first, second):
+        """Two STATUS writes at the shortest spacing; the second is expected to be dropped."""
+        self.emit("rstatus2", first, second)
 
     def rraw(self, length, header, address, data):
         self.emit("rraw", length, header, address, data)
@@ -368,13 +387,38 @@ def frames(s, rng):
 
 
 def rates(s, rng):
-    """R2: frames of 8 to 24 chirps back to back, so the short ones overrun."""
-    s.ready(1)
+    """R2: back-to-back frames with tap_ready high, around the shortest solved frame.
+
+    Measured on the RTL, the block is busy for 12,364 - p cycles after a strobe
+    with beat p of a back-to-back burst, so a frame of N chirps whose strobe
+    comes with beat p is solved when 1,024 N + p >= 12,364: 13 chirps always,
+    12 from beat 76 on, 11 never.
+    """
+    s.ready(0)
     s.load_frame(1, rng)
-    for length in (16, 20, 24, 12, 8, 8, 16, 24):
-        s.back_to_back(length, first_profile=length % 6, strobe=(length - 1, rng.randrange(1024)))
+    frames = [
+        (16, rng.randrange(1024)),
+        (20, rng.randrange(1024)),
+        (24, rng.randrange(1024)),
+        (13, 0),        # longest busy time
+        (13, 1023),     # shortest busy time
+        (12, 60),       # overrun
+        (16, 0),
+        (12, 92),       # solved
+        (11, 1023),     # overrun
+        (2, rng.randrange(1024)),
+        (13, 0),
+    ]
+    for length, beat in frames:
+        s.back_to_back(length, first_profile=length % 6, strobe=(length - 1, beat))
         s.rc(STATUS, SOLVES, FRAME_CHIRPS, STATE)
-    s.back_to_back(3)
+    # An overrun, the end of the busy time at beat 76 and an accepted strobe in
+    # one chirp: the overrun's frame takes the chirp and is discarded, and the
+    # accepted strobe closes an empty frame.
+    s.back_to_back(11, first_profile=3)
+    s.burst(2, strobes=(20, 300))
+    s.rc(STATUS, SOLVES, FRAME_CHIRPS, STATE)
+    s.back_to_back(2)
     s.wait_idle()
     s.rc(STATUS, SOLVES, CHIRP_CYCLES)
     s.end()
@@ -471,6 +515,32 @@ def matrix(s, rng):
     s.burst(2, strobes=(rng.randrange(1024),))
     s.wait_idle()
     s.rc(STATUS, SOLVES, RING_ERRORS)
+    # Reload with clk slower than in function mode. The clk side then takes each
+    # element two or three ring_clk cycles after its write, when the ring side
+    # has already moved MATRIX_ADDR on, so the crossing must hold the element's
+    # own address.
+    s.clock(SLOW_CLOCK_PS)
+    s.mload(0, gap=SLOW_LOAD_GAP)
+    s.rwait(60)
+    s.rsync()
+    s.clock(0)
+    s.rc(MATRIX_ADDR, CONTROL, RING_ERRORS)
+    s.burst(3)
+    s.burst(4, strobes=(rng.randrange(1024),))
+    s.wait_idle()
+    s.rc(STATUS, SOLVES, RING_ERRORS)
+    # STATUS writes at the shortest spacing with clk nearly stopped. The second
+    # ends while the first is still in the clk side's synchronizer, so it is
+    # dropped with COMMAND_BUSY and leaves DONE set.
+    s.clock(STALLED_CLOCK_PS)
+    s.rstatus2(0x7E, 0x01)
+    s.rwait(150)
+    s.rsync()
+    s.clock(0)
+    s.rwait(20)
+    s.rc(STATUS, RING_ERRORS)
+    s.rw(RING_ERRORS, 0x4)
+    s.rc(RING_ERRORS)
     s.end()
 
 
@@ -554,6 +624,7 @@ def ring(s, rng):
     s.rraw(5, 0x40, STEP, 0x11)
     s.rraw(7, 0x40, STEP, 0x22)
     s.rraw(7, 0x40, CONTROL, 0)
+    s.rraw(8, 0x40, STEP, 0x66)
     s.rraw(6, 0x43, STEP, 0x33)
     s.rraw(6, 0xC0, STEP, 0x44)
     s.rraw(6, 0x01, STEP, 0x55)
