@@ -21,17 +21,17 @@ The plan was reviewed before design work by reading it against the requirements.
      - Back-to-back bursts with four lanes keep the sums port busy 544 of every 1,024 cycles. A solver that reads a snapshot every 38 multiplier cycles then takes about 19,500 cycles, so short frames always overrun.
      - high
      - The solver prefetches snapshots in idle cycles, and the specification states the shortest frame that is solved at back-to-back bursts.
-     - ``test=frames`` (frames of 16, 20 and 24 chirps)
+     - ``test=rates`` (frames of 8 to 24 chirps back to back, strobes at chosen beats); the shortest frame always solved is 13 chirps
    * - R3
      - ``rst_n`` released at beat 600 of a burst. A beat counter would then swap banks at beat 599 of every later burst and pair data of two chirps without any flag. A 1,023-beat burst does the same.
      - high
      - Fixed burst order. The capture writer checks each beat's index, drops and flags a chirp out of order, waits for chain 0, bin 0, and swaps banks only on chain 7, bin 508.
-     - ``test=errors``
+     - ``test=limits``
    * - R4
      - A matrix reload over the ring takes about 15,700 ``clk`` cycles, longer than a solve, and shares the matrix macro's single port with the solver, so one solve could mix two matrices. At power-up the first frame end would solve with an undefined matrix.
      - medium
      - ``MATRIX_LOAD``, set by a ring reset and sampled at frame end, stops the solve of a frame. A matrix write while busy is refused with ``MATRIX_REFUSED``.
-     - ``test=errors``, and an assertion in the solver that no cycle carries a ring write and a solver read of the matrix
+     - ``test=matrix``, and an assertion in the solver that no cycle carries a ring write and a solver read of the matrix
    * - R5
      - The node forwards each byte one ``ring_clk`` cycle later, so read data must be ready within 10 ns, while a handshake to ``clk`` and back takes at least 13 ns.
      - medium

@@ -164,7 +164,25 @@ After the last chain, the 64 taps are streamed in address order on the tap port.
 Solve time and the shortest solved frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of this section are measured on the RTL and given in the section "Measured rates" below.
+The solver issues one product per cycle in a 38-cycle period per subband, overlapping the next subband's coefficient with the current projection, and keeps up to eight snapshots in a prefetch buffer that it fills in idle cycles of the sums port. With the port free the solve takes about 10,130 cycles. With back-to-back bursts the port is busy for each correlation (about 700 of every 1,024 cycles with three lanes), and the buffer carries the solver through most of that time.
+
+.. list-table:: Measured rates, LANES = 3, back-to-back bursts, ``tap_ready`` high (bench run ``test=rates``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Busy time, accepted strobe to last tap transfer, strobe with beat p of a burst
+     - 12,364 - p cycles (11,341 to 12,364)
+   * - Frame solved after a solved frame
+     - when 1,024 N + p >= 12,364, for N chirps and the strobe with beat p
+   * - Shortest frame that is always solved
+     - 13 chirps
+   * - Longest frame that always overruns
+     - 11 chirps
+   * - Correlation time of a chirp (``CHIRP_CYCLES``)
+     - 692 cycles, a fill of 9.3 cycles
+
+A 12-chirp frame is solved when its strobe comes with beat 76 or later. A strobe in the same cycle as the last tap transfer is accepted, because the block is no longer busy in that cycle.
 
 Matrix
 ------
