@@ -16,6 +16,7 @@
     "rtl/iqme_capture.sv",
     "rtl/iqme_sequencer.sv",
     "rtl/iqme_lane.sv",
+    "rtl/iqme_prefix_adder.sv",
     "rtl/iqme_accumulator.sv",
     "rtl/iqme_frame.sv",
     "rtl/iqme.sv"

@@ -301,10 +301,38 @@ module iqme_accumulator #(
 
   // Write data. The adders are the only logic between read data and write
   // data; the first chirp of a frame and the sweep bypass them.
-  assign cross_wdata[39:0]    = overwrite ? delta_re : cross_rdata[39:0] + delta_re;
-  assign cross_wdata[79:40]   = overwrite ? delta_im : cross_rdata[79:40] + delta_im;
+  logic [39:0] added_re;
+  logic [39:0] added_im;
+  logic [39:0] added_power;
+
+  iqme_prefix_adder #(
+    .WIDTH (40)
+  ) u_add_re (
+    .a   (cross_rdata[39:0]),
+    .b   (delta_re),
+    .sum (added_re)
+  );
+
+  iqme_prefix_adder #(
+    .WIDTH (40)
+  ) u_add_im (
+    .a   (cross_rdata[79:40]),
+    .b   (delta_im),
+    .sum (added_im)
+  );
+
+  iqme_prefix_adder #(
+    .WIDTH (40)
+  ) u_add_power (
+    .a   (power_rdata[39:0]),
+    .b   (delta_power),
+    .sum (added_power)
+  );
+
+  assign cross_wdata[39:0]    = overwrite ? delta_re : added_re;
+  assign cross_wdata[79:40]   = overwrite ? delta_im : added_im;
   assign cross_wdata[127:80]  = port_sweep_write ? {mantissa_im, mantissa_re} : cross_rdata[127:80];
-  assign power_wdata[39:0]    = overwrite ? delta_power : power_rdata[39:0] + delta_power;
+  assign power_wdata[39:0]    = overwrite ? delta_power : added_power;
   assign power_wdata[63:40]   = port_sweep_write ? mantissa_power : power_rdata[63:40];
 
   // snapshot read data, {cross real, cross imaginary, power}
