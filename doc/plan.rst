@@ -242,6 +242,35 @@ Clock gates
 
 Every SRAM's clock passes an ICG cell enabled by its chip enable, so idle macros draw no clock power. This matters most for the profile banks, of which at most five macros are active in a cycle.
 
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``clk``
+     - 1.02 GHz (0.980 ns) for revision A, 1.06 GHz (0.943 ns) for revision B, setup at SS, 0.63 V, 100 C, hold at SS and FF
+   * - ``ring_clk``
+     - 100 MHz, asynchronous; in shift mode both clocks run at 100 MHz
+   * - Clock uncertainty
+     - setup 3% of the period (29.4 ps at 0.980 ns), hold 8 ps
+   * - Port budgets outside the block
+     - range FFT input 40%, strobe 45%, taps 50%, interrupt 45%, ring 4.5 ns, scan 40%
+   * - Clock tree of ``clk`` at SS
+     - insertion delay (latency from the ``clk`` port) at most 350 ps and skew (latest minus earliest latency) at most 80 ps, over every sink, SRAM clock pins included
+   * - Threshold voltage
+     - at most 28% of the standard cells SLVT, LVT free
+   * - Outline
+     - 52% utilization (standard cells, taps and macros over the core), a 1.2:1 rectangle with the long side east-west
+   * - Layers
+     - signals on M1 to M7, supply on M8 and M9
+   * - Static IR drop
+     - at most 3% of the supply on each rail, with the macros at 4, 2.5, 1.5 and 0.5 mW (256x128, 256x64, 256x32, 64x28) on top of their Liberty power
+   * - Revision B
+     - RTL, outline, pins, macros and clock tree of revision A kept; at most 5% of the instances touched over all ECO rounds
+
 Floorplan
 ---------
 
