@@ -11,8 +11,10 @@ module iqme_prefix_adder #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
-  logic [LEVELS:0][WIDTH-1:0] group_generate;
-  logic [LEVELS:0][WIDTH-1:0] group_propagate;
+  // Kept, because ABC sees no SRAM clock-to-output or setup and would otherwise
+  // fold the tree back into a carry chain that looks fast enough to it
+  (* keep *) logic [LEVELS:0][WIDTH-1:0] group_generate;
+  (* keep *) logic [LEVELS:0][WIDTH-1:0] group_propagate;
 
   // bit generate and propagate
   assign group_generate[0]  = a & b;
