@@ -3,10 +3,13 @@ include = "signoff/iqme.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/asap7/iqme/base"
+
 [files]
-synth = "build/flow/results/asap7/iqme/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/iqme/base/6_final.odb"
-gds = "build/flow/results/asap7/iqme/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -42,3 +45,27 @@ reason = "scan flops are swapped in after synthesis and stitched to these ports 
 
 [power]
 workload = "test=workload"
+
+# Crossings between clk and ring_clk
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset input enters a two-stage synchronizer on its own clock, which times assertion and release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the synchronizer flops take their scan input, so the reset inputs reach no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_*_crossing.request", "u_registers.u_*_crossing.acknowledge", "u_registers.clk_down"]
+reason = "request and acknowledge of the four-phase handshakes, and the clk reset state, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_*_crossing.held_data"]
+reason = "handshake data, held stable while the request is high and taken on the synchronized request"

@@ -1,0 +1,116 @@
+# iqme: RTL to GDS with OpenROAD-flow-scripts
+#
+# Each stage reruns when the content of its inputs changes. A stamp per stage
+# holds the hash of its inputs and of the stage before it, and is replaced
+# only when that hash differs, so touching a file rebuilds nothing. Comment
+# lines of the flow scripts and constraints are left out of the hash.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+WORK := $(CURDIR)/build/flow
+STAMPS := $(WORK)/stamps
+RESULTS := $(WORK)/results/asap7/iqme/base
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin, and synthesis maps
+# without SLVT, which only timing repair may use.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+SYNTH_SETTINGS := DONT_USE_CELLS='$(DONT_USE) *_ASAP7_75t_SL'
+ORFS_SETTINGS := DONT_USE_CELLS='$(DONT_USE)'
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/iqme_flow.sdc constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
+
+SYNTH_INPUTS := design.json $(RTL) $(SDC) flow/config.mk flow/synth_keep.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/macros.tcl flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_post.tcl
+CTS_INPUTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS := flow/config.mk
+FINAL_INPUTS := flow/config.mk flow/final_pre.tcl
+
+.PHONY: all synth floorplan place cts route final check-floorplan picture FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+# stamp NAME, INPUT FILES, STAMP BEFORE, SETTINGS
+define stamp
+$(STAMPS)/$(1): $(3) FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo "$(4)"; cat $(3) /dev/null; for file in $(2); do echo $$$$file; \
+		case $$$$file in *.mk|*.tcl|*.sdc) grep -v '^[[:space:]]*#' $$$$file;; *) cat $$$$file;; esac; done; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),,$(SYNTH_SETTINGS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(STAMPS)/synth,$(ORFS_SETTINGS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS),$(STAMPS)/floorplan,$(ORFS_SETTINGS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(STAMPS)/place,$(ORFS_SETTINGS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(STAMPS)/cts,$(ORFS_SETTINGS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(STAMPS)/route,$(ORFS_SETTINGS)))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) $(SYNTH_SETTINGS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(RESULTS)/1_synth.odb
+	$(ORFS) $(ORFS_SETTINGS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
+	$(ORFS) $(ORFS_SETTINGS) do-place
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
+	$(ORFS) $(ORFS_SETTINGS) do-cts
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
+	$(ORFS) $(ORFS_SETTINGS) do-route
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final | $(RESULTS)/5_route.odb
+	$(ORFS) $(ORFS_SETTINGS) do-final do-gds
+
+# Floorplan and scan targets on the placed database
+check-floorplan: place
+	IQME_ODB=$(RESULTS)/3_place.odb IQME_CONFIG=flow/config.mk \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Small layout picture of the placed database
+picture: place
+	IQME_ODB=$(RESULTS)/3_place.odb IQME_IMAGE=runs/iqme_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init scripts/layout_image.tcl
+
+FORCE:
+
+# Project checks
+
+.PHONY: ci xcheck scan-check clock-check vt-check
+
+# The test command of the README, run by CI on every landing
+ci:
+	bash scripts/ci.sh
+
+# Four-state simulation: no control output unknown after reset
+xcheck:
+	bash tests/xcheck/run.sh build/xcheck
+
+# Scan shift through every chain of the final netlist
+scan-check: final
+	bash tests/scan/run.sh $(RESULTS)/6_final.odb build/checks/scan
+
+# Insertion delay and skew of clk at SS, with the final parasitics
+clock-check: final
+	IQME_ODB=$(RESULTS)/6_final.odb IQME_SPEF=$(RESULTS)/6_final.spef \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock_tree.tcl
+
+# SLVT share of the standard cells
+vt-check: final
+	IQME_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_vt_share.tcl
