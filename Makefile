@@ -114,3 +114,21 @@ clock-check: final
 # SLVT share of the standard cells
 vt-check: final
 	IQME_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_vt_share.tcl
+
+# Whole sign-off of the final database and the project's own checks
+.PHONY: signoff
+signoff: final
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
+
+# Hand-off views: GDS, abstract LEF, Liberty of each corner, netlist, SPEF, SDC.
+# Each corner's timing view is written in a session of its own, since with
+# both corners loaded the fast view takes the slow clock-to-output.
+HANDOFF := $(CURDIR)/build/handoff
+.PHONY: handoff
+handoff: final
+	mkdir -p $(HANDOFF)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/iqme.lef $(RESULTS)/iqme_slow.lib $(RESULTS)/iqme_fast.lib $(HANDOFF)/
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/iqme_func.sdc constraints/iqme_shift.sdc constraints/iqme_interface.sdc $(HANDOFF)/

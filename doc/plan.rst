@@ -290,3 +290,12 @@ The core is sized from a utilization of 52%, counting standard cells, taps and m
     clk (south-west corner)      south: ring, strobe, irq pins
 
 Columns A and B are bank A, with the low macros west and the mirror macros east of spine A, so a lane's two reads come from opposite sides of one channel. Columns C and D are bank B around spine B. Every macro has its pins on one edge, so the west macro of each pair is mirrored (MY) to face the spine. Each spine holds its bank's write register, the bottom or top read select and a read register, so each bank has one write stream and one read stream. The range FFT pins lie mid-height on the west edge, the lanes and the adder tree east of spine B, the sums macros in the east column with their pins facing the accumulator, the matrix above them beside the solver, and the taps macro at the north edge next to the tap pins. Signals that cross the columns use M5 to M7, which the SRAMs leave free.
+
+The core is 220.32 x 183.6 um inside a die of 224.64 x 187.92 um, both multiples of 2.16 um so that rows, sites and the M4 and M5 tracks line up with the core edges. The macros take 13,781 um2 of its 40,451 um2. The first synthesis gives about 6,140 um2 of cells, the scan swap adds about 370 um2 and the taps 150 um2, which leaves about 600 um2 of the 52% for placement buffers. Placed, the block measures 50.7%. The profile macros are flush with the south and north core edges, so that no row too short for a tap is left above or below them.
+
+Each spine is 19.44 um wide. It carries about 410 vertical wires (128 write data, twice 128 read data, addresses and controls) on M3, M5 and M7, which have 64 tracks per um together. At half of them usable the wires need 12.8 um, the spine registers about 3 um more, and a 1.08 um row halo lies on each side. The 141 range FFT pins sit in the 15.6 um gap between the stacked profile macros of column A, on M4 and M6. A core one row step (2.16 um) lower would leave 13.4 um, too little for them.
+
+Power grid
+----------
+
+The grid has M1 and M2 followpins, M5 straps of 0.12 um and M6 straps of 0.288 um at a pitch of 5.4 um that also reach the SRAMs' M4 pins, M7 straps of 0.544 um at 21.6 um, and a mesh of 1.6 um straps on M8 (pitch 10.8 um) and M9 (pitch 21.6 um) that carries the block's supply pins. The M7 straps are not in the plan's first sketch: the grid generator does not stack vias from M6 to M8 through a layer without straps, so M7 needs its own sparse straps, which take about 5% of its tracks. The strap pitch over the profile columns is derived from their power density of up to about 5 W/mm2, for which the grid's estimated drop is about 8 mV (1.1% of 0.7 V) against the 3% limit.

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100 C) from the flow's own report of that stage, with 5% derates and the specification's uncertainty; hold is the worst of SS and FF. Area is the standard-cell area without macros, taps and fill. A dash means that the stage was not reached or the figure not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - r01 synthesis, four and three lanes
+     - a868e81
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,316 / 5,847
+     - 51,814 / 48,387
+   * - r02 first placement, three lanes, adder as written
+     - 9eadcc3
+     - placement
+     - -40
+     - -265
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r03 first full pass, prefix adder kept
+     - 352360a
+     - global route
+     - +20
+     - 0
+     - +10
+     - 0
+     - -
+     - 6,704
+     - 48,966
