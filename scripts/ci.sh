@@ -29,7 +29,7 @@ signoff_step() {
 }
 
 mkdir -p build/ci
-step function signoff_step build/ci/function --only lock,design,bench,mutants
+step function signoff_step build/ci/function --only lock,design,bench,mutants,coverage
 step place make place
 step early signoff_step build/ci/early --early build/flow/results/asap7/iqme/base/3_place.odb
 step floorplan make check-floorplan
