@@ -46,3 +46,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - -
      - 6,704
      - 48,966
+   * - r04 clean-checkout placement by ``make ci``
+     - 9076a35
+     - placement
+     - +12
+     - 0
+     - -13 (before the tree)
+     - -
+     - -
+     - 6,746
+     - 49,787
