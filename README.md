@@ -8,17 +8,17 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 
 | Target (the specification's) | Measured | Run | State |
 |---|---|---|---|
-| Main clock 1.02 GHz (0.980 ns), setup at SS, 0.63 V, 100 C | +20 ps at global route (flow estimate) | r03 | open until sign-off |
+| Main clock 1.02 GHz (0.980 ns), setup at SS, 0.63 V, 100 C | +12 ps placed (r04); +20 ps at global route (r03), flow estimates | r03, r04 | open until sign-off |
 | Hold at SS and FF | +10 ps after repair at global route (flow estimate) | r03 | open until sign-off |
 | Main clock 1.06 GHz (0.943 ns) after ECO, at most 5% of instances | not started | | open |
 | Ring clock 100 MHz; modes func and shift | constrained, `signoff --early` passes | r03 | open until sign-off |
 | Clock skew at most 80 ps, insertion delay at most 350 ps | 70 ps, 449 ps (first tree, placement parasitics) | r03 | insertion missed |
-| SLVT at most 28% of cells | 33.0% in r03 (SLVT allowed in synthesis); 0% with the committed flow at placement | r03 | open |
-| Utilization 52%, 1.2:1, long side east-west | 50.6%, 220.32 x 183.6 um | r03 | met |
+| SLVT at most 28% of cells | 0% placed with the committed flow (r04); 33.0% in r03, which allowed SLVT in synthesis | r04 | met at placement |
+| Utilization 52%, 1.2:1, long side east-west | 50.7%, 220.32 x 183.6 um | r04 | met |
 | Signals M1 to M7, supply M8 and M9 | as set and checked at placement | r03 | met at placement |
 | Static IR drop at most 3% per rail | not run yet | | open |
 | Fill at most 32 cycles over 2,048 / LANES per chirp | 9.3 cycles (`chirp_cycles` 692, LANES = 3) | bench `test=workload` | met |
-| About 47,000 placed cells (ceiling 94,000) | 48,966 with LANES = 3 | r03 | met |
+| About 47,000 placed cells (ceiling 94,000) | 49,787 with LANES = 3 | r04 | met |
 
 ## Documents
 
@@ -42,7 +42,7 @@ The machine image provides these, and `.ci/run` fails if one is missing:
 make ci
 ```
 
-This runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check of the placed design, and the four-state X check. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`.
+This runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check of the placed design, and the four-state X check. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. On a clean checkout it took 59 minutes with other runs beside it (run r04), most of it synthesis and placement.
 
 ## Building
 
