@@ -35,3 +35,19 @@ Global route
 ------------
 
 Global routing has no overflow (11.5% of the resources used, 399 mm of wire). Repair at global route left setup at +20 ps and hold at +10 ps in the flow's own estimate.
+
+Detailed route
+--------------
+
+Detailed routing took 1 h 46 min on 6 threads with a peak of 21.9 GB. The markers fell from 10,352 after the first iteration (mostly M2 end-of-line keep-out and shorts) to 1,024, 315 and then 1, which stayed through the remaining iterations::
+
+   violation type: Metal Spacing
+     srcs: net:cross_rdata\[0\] inst:u_power_sums.u_macro
+     bbox = (205.7600, 44.1600) - (205.7840, 44.2080) on Layer M4
+
+The cross sums macro sits directly on top of the power sums macro, so the M4 wire to its lowest read-data pin (``rd_out[0]``, 48 nm above its bottom edge) runs against the power sums macro's edge. The next pass leaves a gap of one row (1.08 um) or more between the two stacked macros of the east column.
+
+Not reached in this session
+---------------------------
+
+The final stage (parasitic extraction and GDS) was still running when the session had to land, so the whole sign-off run, the routed clock-tree figures, power and IR drop (design review R8) and the scan simulation on the final netlist are not available from this pass.

@@ -38,12 +38,12 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - -
    * - r03 first full pass, prefix adder kept
      - 352360a
-     - global route
-     - +20
+     - detailed route
+     - +20 (global route)
      - 0
      - +10
      - 0
-     - -
+     - 1
      - 6,704
      - 48,966
    * - r04 clean-checkout placement by ``make ci``
