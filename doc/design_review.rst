@@ -46,7 +46,7 @@ The plan was reviewed before design work by reading it against the requirements.
      - With the clock entering at the south-west corner of a 219 x 183 um core, RVT clock cells and the platform's clock wire estimate give 355 to 450 ps of insertion delay, and gated branches add skew.
      - medium
      - LVT clock cells, clock wires estimated and routed on M5 and M6, gated branches at equal depth below the trunk taps, SRAM clock advance only inside the skew that the flops leave.
-     - Skew and insertion script on the first clock-tree database (run r03): skew 70 ps, insertion delay 378 to 449 ps at SS with placement parasitics, so the insertion delay is still missed and listed as pending
+     - Skew and insertion script on the first clock-tree database (run r03): skew 70 ps and insertion delay 449 ps at SS with placement parasitics, 59 ps and 391 ps with the routed parasitics, so the insertion delay is still missed and listed as pending
    * - R8
      - Sign-off adds the specified macro power to each macro's Liberty power, so the macros count about 76 mW instead of 40.5 mW and the profile columns draw up to about 5 W/mm2. A grid drawn for 1.7 W/mm2 reads about 4.5% of drop.
      - medium

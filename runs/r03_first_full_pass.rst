@@ -47,7 +47,22 @@ Detailed routing took 1 h 46 min on 6 threads with a peak of 21.9 GB. The marker
 
 The cross sums macro sits directly on top of the power sums macro, so the M4 wire to its lowest read-data pin (``rd_out[0]``, 48 nm above its bottom edge) runs against the power sums macro's edge. The next pass leaves a gap of one row (1.08 um) or more between the two stacked macros of the east column.
 
+Final database
+--------------
+
+Fill and parasitic extraction finished (``6_final.odb``, ``6_final.spef``). The project's checks on it, with the extracted parasitics for the clock tree::
+
+   Latency:    max 391.4 ps at u_profile_a1.u_macro/clk
+   SRAMs:      359.5 to 391.4 ps
+   Skew:       58.9 ps
+   FAIL clock_tree: insertion delay 391.4 ps above 350 over 4891 sinks
+   FAIL vt_share: SLVT 31.3% of 51836 cells, above 28%
+   PASS utilization: 51.4% (target 52 +- 2)
+   FAIL routing_layers: could not be checked: Invalid method. ...
+
+The extracted clock wires are faster than the placement estimate, so the insertion delay falls from 449 to 391 ps, still 41 ps over the limit. The SLVT share follows from this run's synthesis, which had SLVT available. The routing-layer item of the floorplan check fails because the script cannot yet walk a routed database's wires, which is a fault of the script, and it reports it as a failure rather than a pass.
+
 Not reached in this session
 ---------------------------
 
-The final stage (parasitic extraction and GDS) was still running when the session had to land, so the whole sign-off run, the routed clock-tree figures, power and IR drop (design review R8) and the scan simulation on the final netlist are not available from this pass.
+The GDS was still being written when the session had to land, so the whole sign-off run, power and IR drop (design review R8) and the scan simulation on the final netlist are not available from this pass.

@@ -12,7 +12,7 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 | Hold at SS and FF | +10 ps after repair at global route (flow estimate) | r03 | open until sign-off |
 | Main clock 1.06 GHz (0.943 ns) after ECO, at most 5% of instances | not started | | open |
 | Ring clock 100 MHz; modes func and shift | constrained, `signoff --early` passes | r03 | open until sign-off |
-| Clock skew at most 80 ps, insertion delay at most 350 ps | 70 ps, 449 ps (first tree, placement parasitics) | r03 | insertion missed |
+| Clock skew at most 80 ps, insertion delay at most 350 ps | 59 ps, 391 ps (first routed tree, extracted) | r03 | insertion missed |
 | SLVT at most 28% of cells | 0% placed with the committed flow (r04); 33.0% in r03, which allowed SLVT in synthesis | r04 | met at placement |
 | Utilization 52%, 1.2:1, long side east-west | 50.7%, 220.32 x 183.6 um | r04 | met |
 | Signals M1 to M7, supply M8 and M9 | as set and checked at placement | r03 | met at placement |
