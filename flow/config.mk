@@ -71,13 +71,20 @@ export PRE_IO_PLACEMENT_TCL = $(IQME_FLOW)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(IQME_FLOW)/place_post.tcl
 export IQME_SCAN_CHAINS = 16
 
-# Clock tree. Repair waits for POST_CTS_TCL, which reads the SDC again once the
-# tree exists, so that port budgets count from the built tree.
+# Clock tree. PRE_CTS_TCL builds the trunk and splits clk into a west and an
+# east net, which the tree builder gets with ring_clk. Its long-wire repair is
+# off, because it picks buffers of any threshold voltage, and so are dummy
+# loads, which serve no logic. Without insertion
+# delay the SRAM clock gates join the register tree, and POST_CTS_TCL lifts
+# the late ones. Repair waits for POST_CTS_TCL, which reads the SDC again once
+# the tree exists, so that port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(IQME_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(IQME_FLOW)/cts_post.tcl
 export IQME_SDC = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -no_insertion_delay -dont_use_dummy_load \
+  -root_buf BUFx16f_ASAP7_75t_L -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+  -sink_clustering_buffer BUFx12_ASAP7_75t_L -clk_nets "clk_west clk_east ring_clk"
 export HOLD_SLACK_MARGIN = 10
 
 # Final report. The platform gives M8 and M9 no resistance.
