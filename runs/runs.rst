@@ -57,7 +57,7 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 6,746
      - 49,787
    * - r05 clock tree with trunk and halves, on r03's placement
-     - this commit
+     - 29faaa0
      - clock tree
      - +6
      - 0
