@@ -85,6 +85,10 @@ export IQME_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -no_insertion_delay -dont_use_dummy_load \
   -root_buf BUFx16f_ASAP7_75t_L -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
   -sink_clustering_buffer BUFx12_ASAP7_75t_L -clk_nets "clk_west clk_east ring_clk"
+# Repair after the tree and after global routing aims at 10 ps of setup and
+# hold slack at both corners, which covers the change from the estimates to
+# extracted parasitics seen in the first full pass.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Final report. The platform gives M8 and M9 no resistance.

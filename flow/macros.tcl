@@ -55,14 +55,18 @@ foreach column {a b c d} {
 }
 
 # East column: power sums on the south edge, cross sums above it, the
-# matrix in the north-east corner. Pins face west to the accumulator.
+# matrix in the north-east corner. Pins face west to the accumulator. The
+# cross sums sit 2.16 um above the power sums: abutted, the M4 wire to the
+# lowest cross sums pin (48 nm above its edge) broke the spacing rule against
+# the power sums' edge in the first routed pass. The row halos close the gap
+# to cells, so it holds only wires.
 lassign [macro_size [dict get $macros u_cross_sums]] cross_width cross_height
 lassign [macro_size [dict get $macros u_power_sums]] power_width power_height
 lassign [macro_size [dict get $macros u_matrix]] matrix_width matrix_height
 place_macro -macro_name [[dict get $macros u_power_sums] getName] \
   -location [list [expr {$core_x1 - $power_width}] $core_y0] -orientation R0
 place_macro -macro_name [[dict get $macros u_cross_sums] getName] \
-  -location [list [expr {$core_x1 - $cross_width}] [expr {$core_y0 + $power_height}]] -orientation R0
+  -location [list [expr {$core_x1 - $cross_width}] [expr {$core_y0 + $power_height + 2.16}]] -orientation R0
 set matrix_x [expr {$core_x1 - $matrix_width}]
 place_macro -macro_name [[dict get $macros u_matrix] getName] \
   -location [list $matrix_x [expr {$core_y1 - $matrix_height}]] -orientation R0
