@@ -51,6 +51,30 @@ Four-state check
 
 ``tests/xcheck/run.sh`` runs a short Icarus simulation with four-state values (one chirp, a solve with its tap stream, ``irq``, ring traffic, then each reset alone) and fails if a control output (``tap_valid``, ``irq``, ``ring_out_valid`` and the outputs that follow them) is unknown after reset. A copy of the RTL in which the solver does not reset ``tap_valid`` makes it fail.
 
+Layout checks
+-------------
+
+Four short scripts cover the targets that the sign-off command does not measure. ``make signoff`` runs each of them on the final database, and ``make ci`` runs the floorplan check on the placed one. Each was run once on an input that breaks its rule, and failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Input that made it fail
+   * - ``scripts/check_floorplan.tcl``
+     - utilization, aspect ratio, macro columns, orientation and keep-outs, pin sides, supply pins, routing layers of pins and wires, scan chains, SLVT share
+     - the routed database of run r03 (cross sums macro directly on the power sums macro, 31.3% SLVT) and its placed database with ``MAX_ROUTING_LAYER`` set to M8
+   * - ``tests/scan/run.sh``
+     - a shift of a random pattern through every chain of the final netlist in simulation, bit for bit at ``scan_out``
+     - the floorplan database of run r03, whose scan flops are swapped in but not yet stitched (5,092 flops on no chain)
+   * - ``scripts/check_clock_tree.tcl``
+     - insertion delay and skew of ``clk`` over every sink at SS
+     - the stock clock tree of run r05 (448.8 ps insertion delay)
+   * - ``scripts/check_vt_share.tcl``
+     - the share of SLVT cells among the standard cells
+     - the routed database of run r03 (31.3%)
+
 Not tested
 ----------
 

@@ -172,6 +172,8 @@ check macro_columns {
   lassign [dict get $box u_cross_sums] cross_x0 cross_y0 cross_x1 cross_y1
   if {![near $cross_x1 $core_x1 $flush] || $cross_y0 < $y1 - 0.001} {
     lappend misses "cross sums not on the east edge above the power sums"
+  } elseif {$cross_y0 < $y1 + 1.08 - 0.001} {
+    lappend misses "cross sums [format %.2f [expr {$cross_y0 - $y1}]] um above the power sums, less than 1.08"
   }
   lassign [dict get $box u_matrix] x0 y0 x1 y1
   if {![near $x1 $core_x1 $flush] || ![near $y1 $core_y1 $flush] || $y0 < $cross_y1} {
@@ -351,16 +353,15 @@ check routing_layers {
       lappend misses "no supply pin on $layer"
     }
   }
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     } elseif {[$net getWire] ne "NULL"} {
-      foreach shape [[$net getWire] getShapes] {
-        if {[$shape isVia]} {
-          continue
-        }
-        if {[[$shape getTechLayer] getRoutingLevel] > $top} {
-          lappend misses "[$net getName] wired on [[$shape getTechLayer] getName]"
+      $decoder begin [$net getWire]
+      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        if {[[$decoder getLayer] getRoutingLevel] > $top} {
+          lappend misses "[$net getName] wired on [[$decoder getLayer] getName]"
           break
         }
       }

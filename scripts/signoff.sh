@@ -23,11 +23,12 @@ step() {
   fi
 }
 
-# OPEN counts as passed here: every miss it leaves is a row of signoff/pending
+# Only SIGNOFF PASS passes. OPEN means that every miss is a pending row,
+# and the block is still not signed off.
 whole_run() {
   mkdir -p "$(dirname "$out")"
-  signoff run signoff/iqme.toml -D results="$results" --out "$out" | tee "$out.log"
-  grep -q '^SIGNOFF \(PASS\|OPEN\)' "$out.log"
+  signoff run signoff/iqme.toml -j "$threads" -D results="$results" --out "$out" --record | tee "$out.log"
+  grep -q '^SIGNOFF PASS' "$out.log"
 }
 
 step signoff whole_run

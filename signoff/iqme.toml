@@ -44,7 +44,7 @@ stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched to these ports after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # Crossings between clk and ring_clk
 
@@ -53,12 +53,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset input enters a two-stage synchronizer on its own clock, which times assertion and release"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops take their scan input, so the reset inputs reach no register"
 
 [[crossing]]
 scheme = "synchroniser"
