@@ -133,7 +133,10 @@ module iqme_solver (
   logic signed [16:0] element_negated;
 
   // Accumulators, a ring of Ar0, Ai0, Ar1, ... with the one in use at the head
-  logic signed [39:0] accumulator [16];
+  // The ring is one packed vector. As an unpacked array, synthesis merged the
+  // registers of two entries under one name, and the netlist no longer
+  // matched the RTL register by register.
+  logic [15:0][39:0]  accumulator;
   logic signed [39:0] head_sum;
   logic        rotate;
 
@@ -292,7 +295,9 @@ module iqme_solver (
 
   // Zero chains
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (rst) begin
+      zero_chains <= 8'd0;
+    end else if (pop) begin
       if (period[4:0] == 5'd0)
         zero_chains[period[7:5]] <= power_zero;
       else if (!power_zero)
