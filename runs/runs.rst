@@ -66,3 +66,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - -
      - -
      - -
+   * - r06 whole sign-off of r03's final database (sign-off's figures)
+     - 1424555
+     - sign-off
+     - +39.5
+     - 0
+     - +3.8
+     - -
+     - 1
+     - 6,860
+     - 51,836
