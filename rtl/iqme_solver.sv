@@ -99,7 +99,10 @@ module iqme_solver (
   logic        last_blend;
 
   // Snapshot prefetch
-  logic [71:0] prefetch [PREFETCH_DEPTH];
+  // The shift registers of this module are packed. As unpacked arrays,
+  // synthesis merged two entries into one register name, and the netlist no
+  // longer matched the RTL register by register.
+  logic [PREFETCH_DEPTH-1:0][71:0] prefetch;
   logic [3:0]  prefetch_count;
   logic [1:0]  in_flight;
   logic [8:0]  request_count;
@@ -133,9 +136,6 @@ module iqme_solver (
   logic signed [16:0] element_negated;
 
   // Accumulators, a ring of Ar0, Ai0, Ar1, ... with the one in use at the head
-  // The ring is one packed vector. As an unpacked array, synthesis merged the
-  // registers of two entries under one name, and the netlist no longer
-  // matched the RTL register by register.
   logic [15:0][39:0]  accumulator;
   logic signed [39:0] head_sum;
   logic        rotate;
@@ -147,8 +147,8 @@ module iqme_solver (
   logic [2:0]  tag_blend;
   logic [2:0]  tag_imaginary;
   logic [2:0]  tag_write;
-  logic [13:0] tag_old [3];
-  logic [5:0]  tag_address [3];
+  logic [2:0][13:0] tag_old;
+  logic [2:0][5:0]  tag_address;
   logic        issue_project;
   logic        issue_first;
   logic        issue_rotate;
