@@ -18,7 +18,7 @@ Timing passed at both corners in both modes with the extracted parasitics (``sla
      - The solver's ``ZERO_CHAINS`` register had no reset, and the interface gives 0x00 as its reset value. The RTL bench starts from zeros and could not see it. The register now resets. The RTL bench, rebuilt with random initial state, fails the same way without the fix and passes all 12 runs with three seeds with it.
    * - ``rtl``
      - ``224 of 5142 registers' next states differ from the RTL: u_solver.accumulator[1][0], ...``
-     - The solver's accumulator ring was an unpacked array. Synthesis kept two of its entries as one 80-bit register named ``accumulator[0]``, so the registers no longer paired by name. The outputs and the other registers were proved equal. The ring is now one packed vector.
+     - The solver's accumulator ring was an unpacked array. Synthesis kept two of its entries as one 80-bit register named ``accumulator[0]``, so the registers no longer paired by name. The outputs and the other registers were proved equal. The ring is now one packed vector. The same check on the next synthesis then found the solver's snapshot prefetch buffer merged in the same way (144 registers), so it and the two blend tag pipelines are packed too.
    * - ``crossings``
      - ``other/rst_n: rst_n, ring_rst_n: matches no crossing that an earlier entry has not taken``
      - A second entry for the reset inputs in ``shift`` mode matched nothing, because the check does not search the shift mode. The entry is removed. With the ``reset`` entry alone the check passed on the same database (5 of 5 items).
