@@ -83,9 +83,9 @@ check-floorplan: place
 	IQME_ODB=$(RESULTS)/3_place.odb IQME_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-# Small layout picture of the placed database
-picture: place
-	IQME_ODB=$(RESULTS)/3_place.odb IQME_IMAGE=runs/iqme_place.png QT_QPA_PLATFORM=offscreen \
+# Small layout picture of the routed database
+picture: final
+	IQME_ODB=$(RESULTS)/6_final.odb IQME_IMAGE=runs/iqme_layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init scripts/layout_image.tcl
 
 FORCE:
