@@ -289,7 +289,7 @@ The core is sized from a utilization of 52%, counting standard cells, taps and m
     +-----+------+-----+-----+------+-----+-----ring------+--------+
     clk (south-west corner)      south: ring, strobe, irq pins
 
-Columns A and B are bank A, with the low macros west and the mirror macros east of spine A, so a lane's two reads come from opposite sides of one channel. Columns C and D are bank B around spine B. Every macro has its pins on one edge, so the west macro of each pair is mirrored (MY) to face the spine. Each spine holds its bank's write register, the bottom or top read select and a read register, so each bank has one write stream and one read stream. The range FFT pins lie mid-height on the west edge, the lanes and the adder tree east of spine B, the sums macros in the east column with their pins facing the accumulator, the matrix above them beside the solver, and the taps macro at the north edge next to the tap pins. Signals that cross the columns use M5 to M7, which the SRAMs leave free.
+Columns A and B are bank A, with the low macros west and the mirror macros east of spine A, so a lane's two reads come from opposite sides of one channel. Columns C and D are bank B around spine B. Every macro has its pins on one edge, so the west macro of each pair is mirrored (MY) to face the spine. Each spine holds its bank's write register, the bottom or top read select and a read register, so each bank has one write stream and one read stream. The range FFT pins lie mid-height on the west edge, the lanes and the adder tree east of spine B, the sums macros in the east column with their pins facing the accumulator and 2.16 um apart (abutted, the wire to the lowest cross sums pin breaks M4 spacing against the power sums macro), the matrix above them beside the solver, and the taps macro at the north edge next to the tap pins. Signals that cross the columns use M5 to M7, which the SRAMs leave free.
 
 The core is 220.32 x 183.6 um inside a die of 224.64 x 187.92 um, both multiples of 2.16 um so that rows, sites and the M4 and M5 tracks line up with the core edges. The macros take 13,781 um2 of its 40,451 um2. The first synthesis gives about 6,140 um2 of cells, the scan swap adds about 370 um2 and the taps 150 um2, which leaves about 600 um2 of the 52% for placement buffers. Placed, the block measures 50.7%. The profile macros are flush with the south and north core edges, so that no row too short for a tap is left above or below them.
 

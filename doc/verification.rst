@@ -30,7 +30,7 @@ The sign-off command runs the bench under Verilator once for each run in ``desig
 Mutants and coverage
 --------------------
 
-With ``LANES`` = 3 the bench catches 29 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. Lines are covered to 99.6% (797 of 800) and branches to 99.5% (385 of 387). The three lines not reached are a snapshot pop and arrival in the same cycle in the solver, which the solver's timing may rule out, and the unreachable default of a case statement in frame control.
+With ``LANES`` = 3 the bench catches 29 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. Lines are covered to 99.6% (799 of 802) and branches to 99.5% (386 of 388). The three lines not reached are a snapshot pop and arrival in the same cycle in the solver, which the solver's timing may rule out, and the unreachable default of a case statement in frame control.
 
 No legal input makes the three surviving mutants visible at the ports.
 
@@ -45,6 +45,11 @@ No legal input makes the three surviving mutants visible at the ports.
      - The registers then copy their inputs in every cycle but the start. The bank input changes only at a chirp's last beat or a reset, and a correlation always ends before the next chirp completes, so the copies are equal whenever they are used. The first-chirp flag changes only at the start edge and is used several cycles later.
    * - Prefetch load enable stuck at 1 in the solver
      - The buffer slot just past the valid entries then takes the read bus every cycle, but it lies outside the valid range until a snapshot arrives, and the arriving snapshot overwrites it as in the design.
+
+Gate-level simulation
+---------------------
+
+The sign-off command also runs every bench run on the synthesized and on the final netlist, each from several random initial states. On the first routed database this found that ``ZERO_CHAINS`` did not reset: the RTL bench starts from zeros, so it read the specified 0x00 by chance. The register now resets, and the RTL bench built with random initial state (Verilator ``+verilator+rand+reset+2``, three seeds) passes every run with the fix and fails ``test=ring`` without it.
 
 Four-state check
 ----------------
