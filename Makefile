@@ -12,6 +12,7 @@ PYTHON ?= python3
 WORK := $(CURDIR)/build/flow
 STAMPS := $(WORK)/stamps
 RESULTS := $(WORK)/results/asap7/iqme/base
+ECO := $(WORK)/results/asap7/iqme/eco
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command
 # line. DFFHQx4 is barred because it has no scan twin, and synthesis maps
@@ -31,11 +32,12 @@ PLACE_INPUTS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_pos
 CTS_INPUTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS := flow/config.mk
 FINAL_INPUTS := flow/config.mk flow/final_pre.tcl
+ECO_INPUTS := flow/config.mk flow/eco.tcl
 
-.PHONY: all synth floorplan place cts route final check-floorplan picture FORCE
+.PHONY: all synth floorplan place cts route final eco check-floorplan picture FORCE
 .DELETE_ON_ERROR:
 
-all: final
+all: eco
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -43,6 +45,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
+eco: $(ECO)/6_final.gds
 
 # stamp NAME, INPUT FILES, STAMP BEFORE, SETTINGS
 define stamp
@@ -59,6 +62,7 @@ $(eval $(call stamp,place,$(PLACE_INPUTS),$(STAMPS)/floorplan,$(ORFS_SETTINGS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(STAMPS)/place,$(ORFS_SETTINGS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(STAMPS)/cts,$(ORFS_SETTINGS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(STAMPS)/route,$(ORFS_SETTINGS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(STAMPS)/final,$(ORFS_SETTINGS)))
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) $(SYNTH_SETTINGS) do-yosys-canonicalize do-yosys do-1_synth
@@ -78,14 +82,26 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
 $(RESULTS)/6_final.gds: $(STAMPS)/final | $(RESULTS)/5_route.odb
 	$(ORFS) $(ORFS_SETTINGS) do-final do-gds
 
+# Timing ECO: a flow variant that starts from the final database, then the
+# stock final report and GDS on its result
+$(ECO)/6_final.gds: $(STAMPS)/eco | $(RESULTS)/6_final.gds
+	rm -rf $(ECO)
+	mkdir -p $(ECO)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(RESULTS)/1_2_yosys.v $(ECO)/
+	$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	grep -q '^eco: after the repair' $(WORK)/logs/asap7/iqme/eco/6_0_eco.log
+	test -s $(ECO)/6_1_fill.odb
+	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc
+	$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Floorplan and scan targets on the placed database
 check-floorplan: place
 	IQME_ODB=$(RESULTS)/3_place.odb IQME_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # Small layout picture of the routed database
-picture: final
-	IQME_ODB=$(RESULTS)/6_final.odb IQME_IMAGE=runs/iqme_layout.png QT_QPA_PLATFORM=offscreen \
+picture: eco
+	IQME_ODB=$(ECO)/6_final.odb IQME_IMAGE=runs/iqme_layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init scripts/layout_image.tcl
 
 FORCE:
@@ -103,21 +119,21 @@ xcheck:
 	bash tests/xcheck/run.sh build/xcheck
 
 # Scan shift through every chain of the final netlist
-scan-check: final
-	bash tests/scan/run.sh $(RESULTS)/6_final.odb build/checks/scan
+scan-check: eco
+	bash tests/scan/run.sh $(ECO)/6_final.odb build/checks/scan
 
 # Insertion delay and skew of clk at SS, with the final parasitics
-clock-check: final
-	IQME_ODB=$(RESULTS)/6_final.odb IQME_SPEF=$(RESULTS)/6_final.spef \
+clock-check: eco
+	IQME_ODB=$(ECO)/6_final.odb IQME_SPEF=$(ECO)/6_final.spef \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock_tree.tcl
 
 # SLVT share of the standard cells
-vt-check: final
-	IQME_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_vt_share.tcl
+vt-check: eco
+	IQME_ODB=$(ECO)/6_final.odb openroad -exit -no_init scripts/check_vt_share.tcl
 
 # Whole sign-off of the final database and the project's own checks
 .PHONY: signoff
-signoff: final
+signoff: eco
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 # Hand-off views: GDS, abstract LEF, Liberty of each corner, netlist, SPEF, SDC.
@@ -125,10 +141,10 @@ signoff: final
 # both corners loaded the fast view takes the slow clock-to-output.
 HANDOFF := $(CURDIR)/build/handoff
 .PHONY: handoff
-handoff: final
+handoff: eco
 	mkdir -p $(HANDOFF)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/iqme.lef $(RESULTS)/iqme_slow.lib $(RESULTS)/iqme_fast.lib $(HANDOFF)/
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
+	cp $(ECO)/iqme.lef $(ECO)/iqme_slow.lib $(ECO)/iqme_fast.lib $(HANDOFF)/
+	cp $(ECO)/6_final.gds $(ECO)/6_final.v $(ECO)/6_final.spef $(HANDOFF)/
 	cp constraints/iqme_func.sdc constraints/iqme_shift.sdc constraints/iqme_interface.sdc $(HANDOFF)/

@@ -46,7 +46,7 @@ The plan was reviewed before design work by reading it against the requirements.
      - With the clock entering at the south-west corner of a 219 x 183 um core, RVT clock cells and the platform's clock wire estimate give 355 to 450 ps of insertion delay, and gated branches add skew.
      - medium
      - LVT clock cells, clock wires estimated and routed on M5 and M6, gated branches at equal depth below the trunk taps, SRAM clock advance only inside the skew that the flops leave.
-     - Skew and insertion script on the first clock-tree database (run r03): skew 70 ps and insertion delay 449 ps at SS with placement parasitics, 59 ps and 391 ps with the routed parasitics, so the insertion delay is still missed and listed as pending
+     - Skew and insertion script on the first clock-tree database (run r03): skew 70 ps and insertion delay 449 ps at SS with placement parasitics, 59 ps and 391 ps with the routed parasitics, so the insertion delay was missed. With the LVT trunk, the two halves and the sized, lifted SRAM gates of run r05, the routed database of run r07 reads a skew of 43.8 ps and an insertion delay of 315.7 ps at SS with extracted parasitics (SRAM clock pins 277.9 to 309.8 ps)
    * - R8
      - Sign-off adds the specified macro power to each macro's Liberty power, so the macros count about 76 mW instead of 40.5 mW and the profile columns draw up to about 5 W/mm2. A grid drawn for 1.7 W/mm2 reads about 4.5% of drop.
      - medium

@@ -76,3 +76,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 1
      - 6,860
      - 51,836
+   * - r07 revision A from a clean build, whole sign-off (sign-off's figures)
+     - 045869c
+     - GDS, sign-off
+     - +24.4
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - 6,835
+     - 52,155

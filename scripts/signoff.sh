@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results="${IQME_RESULTS:-build/flow/results/asap7/iqme/base}"
+results="${IQME_RESULTS:-build/flow/results/asap7/iqme/eco}"
 out="${IQME_SIGNOFF_OUT:-build/signoff/iqme}"
 threads="${NUM_CORES:-8}"
 

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/asap7/iqme/base"
+results = "build/flow/results/asap7/iqme/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

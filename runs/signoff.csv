@@ -1,0 +1,19 @@
+name,figure,value
+iqme,bench_busy_cycles,12364
+iqme,bench_chirp_cycles,692
+iqme,bench_cycles,78781
+iqme,bench_lanes,3
+iqme,cell_area_um2,6834.55
+iqme,chirp_fill_cycles,9.33333
+iqme,core_area_um2,40450.8
+iqme,die_area_um2,42214.3
+iqme,excepted_endpoints,504
+iqme,exceptions,8
+iqme,hold_slack_ns,-0.003331
+iqme,max_delays_ns,10.98
+iqme,period_ns,0.98
+iqme,power_mw,72.9019
+iqme,setup_slack_ns,0.024367
+iqme,synth_cells,50925
+iqme,timed_endpoints,23302
+iqme,wire_length_um,319154
