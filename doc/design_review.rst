@@ -51,7 +51,7 @@ The plan was reviewed before design work by reading it against the requirements.
      - Sign-off adds the specified macro power to each macro's Liberty power, so the macros count about 76 mW instead of 40.5 mW and the profile columns draw up to about 5 W/mm2. A grid drawn for 1.7 W/mm2 reads about 4.5% of drop.
      - medium
      - The macro powers stay as specified. Every SRAM clock passes an ICG on its chip enable, and the strap pitch is derived over the profile columns.
-     - ``signoff run --only power,ir`` on the first routed database (run r03, workload ``test=workload``): 74.4 mW in all, of which 50.0 mW in the macros. The instance table gives each SRAM its Liberty power of 0.74 to 0.77 mW (profile macros), 1.48 mW (cross sums), 1.47 mW (power sums), 0.35 mW (matrix) and 0.15 mW (taps), below the specified 4, 2.5, 1.5 and 0.5 mW, which sign-off adds on top (40.5 mW). Static drop 0.85% (5.9 mV) on the worse rail, against 3%
+     - ``signoff run --only power,ir`` on the first routed database (run r03, workload ``test=workload``): 74.4 mW in all, of which 50.0 mW in the macros. The instance table gives each SRAM its Liberty power of 0.74 to 0.77 mW (profile macros), 1.48 mW (cross sums), 1.47 mW (power sums), 0.35 mW (matrix) and 0.15 mW (taps), below the specified 4, 2.5, 1.5 and 0.5 mW, which sign-off adds on top (40.5 mW). Static drop 0.85% (5.9 mV) on the worse rail, against 3%. The signed-off database of run r08 reads 72.9 mW and 0.80% on VDD, 0.85% on VSS, both worst at the power sums macro
    * - R9
      - A chain with all-zero input for 20 frames at a step of 1/8 sees its taps decay to 7%, so the correction is gone when the chain returns.
      - low

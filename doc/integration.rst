@@ -6,7 +6,7 @@ The block is delivered as a hard macro with its own clock tree. Four copies serv
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the final database.
+``make handoff`` writes the views into ``build/handoff/`` from the final database, after the timing ECO stage. Each timing view is written in a session with its corner alone.
 
 .. list-table::
    :header-rows: 1

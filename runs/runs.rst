@@ -86,3 +86,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 0
      - 6,835
      - 52,155
+   * - r08 hold ECO by threshold-voltage swaps on r07, whole sign-off (sign-off's figures)
+     - 789f46d, ECO stage of this commit
+     - sign-off, PASS
+     - +24.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,835
+     - 52,155

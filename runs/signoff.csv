@@ -9,10 +9,10 @@ iqme,core_area_um2,40450.8
 iqme,die_area_um2,42214.3
 iqme,excepted_endpoints,504
 iqme,exceptions,8
-iqme,hold_slack_ns,-0.003331
+iqme,hold_slack_ns,0.005377
 iqme,max_delays_ns,10.98
 iqme,period_ns,0.98
-iqme,power_mw,72.9019
+iqme,power_mw,72.9015
 iqme,setup_slack_ns,0.024367
 iqme,synth_cells,50925
 iqme,timed_endpoints,23302
