@@ -87,7 +87,7 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 6,835
      - 52,155
    * - r08 hold ECO by threshold-voltage swaps on r07, whole sign-off (sign-off's figures)
-     - 789f46d, ECO stage of this commit
+     - fd1b80d
      - sign-off, PASS
      - +24.4
      - 0
