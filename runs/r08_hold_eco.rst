@@ -60,3 +60,8 @@ The whole sign-off run of the ECO database gave ``SIGNOFF PASS iqme: 28 passed; 
    check_floorplan: all checks passed
 
 Revision A is signed off with this database.
+
+A first look at revision B
+--------------------------
+
+With the clock at 0.943 ns (setup uncertainty 3%, 28.3 ps) and both corners read from the final SPEF, the flow's timer finds the r08 database 11.5 ps short at SS, with 20 endpoints below zero and -88.2 ps in all. Every one is a lane product or square register (``u_lane[0].product_bd[18]`` is the worst), so the revision B rounds start from the lane multipliers. This is the flow's timer, not sign-off.
