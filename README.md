@@ -1,6 +1,6 @@
 # iqme
 
-iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW radar and keeps eight complex correction taps per chain. Every chirp it captures the 512-bin range spectra of the eight chains, correlates each bin with its mirror bin in three lanes, and accumulates the cross products and powers per chain and subband over a frame. At frame end a solver turns the sums into coefficients, projects them onto the taps through a programmable matrix and blends them into the previous taps. Four copies serve the SoC's 32 receive chains. The block is one flat level in ASAP7 with 12 SRAM macros, built with OpenROAD-flow-scripts, for 1.02 GHz (revision A, to be frozen) and 1.06 GHz (revision B, by timing ECO rounds on revision A's routed database).
+iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW radar and keeps eight complex correction taps per chain. Every chirp it captures the 512-bin range spectra of the eight chains, correlates each bin with its mirror bin in three lanes, and accumulates the cross products and powers per chain and subband over a frame. At frame end a solver turns the sums into coefficients, projects them onto the taps through a programmable matrix and blends them into the previous taps. Four copies serve the SoC's 32 receive chains. The block is one flat level in ASAP7 with 12 SRAM macros, built with OpenROAD-flow-scripts, for 1.02 GHz (revision A, RTL frozen) and 1.06 GHz (revision B, by timing ECO rounds on revision A's routed database).
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
