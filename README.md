@@ -46,7 +46,7 @@ The machine image provides these, and `.ci/run` fails if one is missing:
 make ci
 ```
 
-This runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check of the placed design, and the four-state X check. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. On a clean checkout with an empty HOME it took 39 minutes beside a detailed routing run, most of it synthesis and placement.
+This runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check of the placed design, and the four-state X check. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. On a clean checkout with an empty HOME it took 31 minutes on an otherwise idle machine, most of it synthesis and placement.
 
 ## Building
 
