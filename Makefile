@@ -28,7 +28,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/iqme_flow.sdc constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
 
-SYNTH_INPUTS := design.json $(RTL) $(SDC) flow/config.mk flow/synth_keep.tcl
+# Synthesis reads only the file list of design.json, and the stamp holds each
+# file's name, so a change to the bench's part of design.json rebuilds nothing
+SYNTH_INPUTS := $(RTL) $(SDC) flow/config.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS := flow/config.mk flow/macros.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_post.tcl
 CTS_INPUTS := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl
@@ -187,4 +189,4 @@ handoff: eco revb
 	cmp $(HANDOFF)/A/iqme_pins.csv $(HANDOFF)/B/iqme_pins.csv
 	mkdir -p $(HANDOFF)/B/eco
 	cp $(foreach round,$(REVB_ROUNDS),eco/revb_round_$(round).tcl) $(HANDOFF)/B/eco/
-	bash scripts/eco_rounds.sh $(WORK) '$(REVB_ROUNDS)' > $(HANDOFF)/B/eco/rounds.csv
+	bash scripts/eco_rounds.sh $(WORK) '$(REVB_ROUNDS)' build/handoff-work/rounds > $(HANDOFF)/B/eco/rounds.csv

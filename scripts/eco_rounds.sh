@@ -1,23 +1,57 @@
 #!/bin/bash
-# Cells touched by each revision B round, from the round logs: eco_rounds.sh WORK "ROUNDS"
+# Cells that each revision B round touched, measured against the database before it: eco_rounds.sh WORK "ROUNDS" OUT_DIR
 set -euo pipefail
 
 work="$1"
 rounds="$2"
+out="$3"
+results="$work/results/asap7/iqme"
 instances=52155
+mkdir -p "$out"
 
-echo "round,script,cells_resized,cells_added,cells_removed,cells_moved,touched_in_all,share_of_revision_a_pct"
+fail() {
+  echo "eco_rounds: FAIL $*" >&2
+  exit 1
+}
+
+dump() {
+  local odb="$1" file="$2"
+  [ -s "$odb" ] || fail "no database $odb"
+  IQME_ODB="$odb" IQME_DUMP="$file" openroad -exit -no_init scripts/dump_instances.tcl > "$file.log" 2>&1 ||
+    fail "cannot read $odb, see $file.log"
+  grep -q '^dump_instances: wrote' "$file.log" || fail "no dump of $odb, see $file.log"
+  [ -s "$file" ] || fail "empty dump of $odb"
+}
+
+echo "round,script,cells_resized,cells_added,cells_removed,cells_moved,nets_rerouted,touched_in_all,share_of_revision_a_pct"
+before="$results/eco"
+dump "$before/6_final.odb" "$out/eco.txt"
+previous="$out/eco.txt"
 total=0
 for round in $rounds; do
-  log="$work/logs/asap7/iqme/revb_$round/6_0_revb.log"
-  [ -s "$log" ] || { echo "eco_rounds: no log $log" >&2; exit 1; }
+  dump "$results/revb_$round/6_final.odb" "$out/revb_$round.txt"
 
-  # Threshold-voltage swaps keep each cell in its place and add or remove none
-  swapped=$(sed -n 's/^eco: \([0-9]*\) cells swapped$/\1/p' "$log")
-  [ -n "$swapped" ] || { echo "eco_rounds: no swap count in $log" >&2; exit 1; }
-  listed=$(grep -c '^eco: .* -> ' "$log" || true)
-  [ "$swapped" -eq "$listed" ] || { echo "eco_rounds: $log lists $listed swaps, not $swapped" >&2; exit 1; }
+  # Instances by name: a new master is a resize, a new place or orientation a move
+  counts=$(awk '
+    $1 != "inst" && $1 != "net" { print "unparsed " FILENAME ": " $0 > "/dev/stderr"; bad = 1; exit }
+    FNR == NR && $1 == "inst" { master[$2] = $3; place[$2] = $4 " " $5 " " $6; next }
+    FNR == NR && $1 == "net" { wire[$2] = $3 " " $4; next }
+    $1 == "inst" {
+      seen[$2] = 1
+      if (!($2 in master)) { added++; next }
+      if (master[$2] != $3) resized++
+      if (place[$2] != $4 " " $5 " " $6) moved++
+      next
+    }
+    $1 == "net" && ($2 in wire) && wire[$2] != $3 " " $4 { rerouted++ }
+    END {
+      if (bad) exit 1
+      for (name in master) if (!(name in seen)) removed++
+      printf "%d %d %d %d %d\n", resized, added, removed, moved, rerouted
+    }' "$previous" "$out/revb_$round.txt") || fail "cannot compare round $round with the database before it"
+  read -r resized added removed moved rerouted <<< "$counts"
 
-  total=$((total + swapped))
-  echo "$round,eco/revb_round_$round.tcl,$swapped,0,0,0,$total,$(awk -v n=$total -v all=$instances 'BEGIN { printf "%.2f", 100 * n / all }')"
+  total=$((total + resized + added + removed + moved))
+  echo "$round,eco/revb_round_$round.tcl,$resized,$added,$removed,$moved,$rerouted,$total,$(awk -v n=$total -v all=$instances 'BEGIN { printf "%.2f", 100 * n / all }')"
+  previous="$out/revb_$round.txt"
 done

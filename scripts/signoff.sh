@@ -26,9 +26,9 @@ step() {
 # Only SIGNOFF PASS passes. OPEN means that every miss is a pending row,
 # and the block is still not signed off.
 whole_run() {
-  local config="$1" results="$2" out="$3" cores="$4"
+  local config="$1" setting="$2" out="$3" cores="$4"
   mkdir -p "$(dirname "$out")"
-  signoff run "$config" -j "$cores" -D results="$results" --out "$out" --record >"$out.log" 2>&1
+  signoff run "$config" -j "$cores" -D "$setting" --out "$out" --record >"$out.log" 2>&1
 }
 
 verdict() {
@@ -53,17 +53,19 @@ checks() {
 # whole runs go side by side and share the cores.
 tags=(iqme)
 configs=(signoff/iqme.toml)
+settings=("results=$flow_results/eco")
 databases=("$flow_results/eco")
 for round in $rounds; do
   tags+=("iqme_b-$round")
   configs+=(signoff/iqme_b.toml)
+  settings+=("round=$round")
   databases+=("$flow_results/revb_$round")
 done
 share=$(( threads / ${#tags[@]} > 2 ? threads / ${#tags[@]} : 2 ))
 
 pids=()
 for index in "${!tags[@]}"; do
-  whole_run "${configs[$index]}" "${databases[$index]}" "build/signoff/${tags[$index]}" "$share" &
+  whole_run "${configs[$index]}" "${settings[$index]}" "build/signoff/${tags[$index]}" "$share" &
   pids+=($!)
 done
 
@@ -75,8 +77,10 @@ for index in "${!tags[@]}"; do
   step "${tags[$index]} signoff" verdict "${pids[$index]}" "build/signoff/${tags[$index]}"
 done
 
-# Both runs write runs/signoff.csv, so each one's rows must still be there
-step record bash -c 'grep -q "^iqme,setup_slack_ns," runs/signoff.csv && grep -q "^iqme_b,setup_slack_ns," runs/signoff.csv'
+# Every run writes runs/signoff.csv under its own name, so each one's rows must still be there
+for tag in "${tags[@]}"; do
+  step "$tag record" grep -q "^$tag,setup_slack_ns," runs/signoff.csv
+done
 
 echo "failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"

@@ -3,8 +3,12 @@ include = ["signoff/iqme.limits.toml", "signoff/iqme.common.toml"]
 design = "design.json"
 patience = 4
 
+name = "iqme_b-$round"
+
+# One configuration serves every round, so each round's record has a name of its own
 [vars]
-results = "build/flow/results/asap7/iqme/revb_1"
+round = "1"
+results = "build/flow/results/asap7/iqme/revb_$round"
 
 [files]
 synth = "$results/1_2_yosys.v"
