@@ -68,7 +68,7 @@
       "+test=frames +seed=2",
       "+test=resets +seed=3",
       "+test=ring +seed=4",
-      "+test=limits +seed=5"
+      "+test=limits +seed=5 +full_frame"
     ]
   },
   "spec": "doc/plan.rst",

@@ -97,6 +97,39 @@ def full_scale_profile(rng):
     return chains
 
 
+LIMIT_VALUES = [32767, 32760, 32759, 32752, 32744, 32743, -32768, -32761, -32760, -32745, -32744]
+
+
+def negate16(x):
+    return max(-32768, min(32767, -x))
+
+
+def limit_profile(rng):
+    """Every sample at a rounding or saturation limit of full scale.
+
+    In each chain a share of the mirror bins repeat their low bin, conjugated and
+    turned by a multiple of 90 degrees, which gives the chain a clear coefficient.
+    One subband per chain holds -32768 throughout, so that 1,024 chirps take its
+    power sum to exactly 2^37.
+    """
+    chains = []
+    for chain in range(m.CHAINS):
+        turns = rng.randrange(4)
+        share = 0.2 + 0.1 * chain
+        samples = [(rng.choice(LIMIT_VALUES), rng.choice(LIMIT_VALUES)) for _ in range(m.BINS)]
+        for pair in range(1, m.PAIRS):
+            if rng.random() < share:
+                i_value, q_value = samples[pair][0], negate16(samples[pair][1])
+                for _ in range(turns):
+                    i_value, q_value = negate16(q_value), i_value
+                samples[m.BINS - pair] = (i_value, q_value)
+        loudest = 4 * chain + 1
+        for pair in range(8 * loudest, 8 * loudest + 8):
+            samples[pair] = samples[m.BINS - pair] = (-32768, -32768)
+        chains.append([m.pack_word(i_value, q_value) for i_value, q_value in samples])
+    return chains
+
+
 def zero_profile():
     return [[0] * m.BINS for _ in range(m.CHAINS)]
 
@@ -123,10 +156,19 @@ def make_profiles():
     profiles.append(with_dc(zero_profile(), 30000, 12345))            # 9
     profiles.append(without_chain(profiles[1], 5))                    # 10
     profiles.append(without_chain(profiles[2], 5))                    # 11
+    rng = random.Random(1024)
+    profiles.append(limit_profile(rng))                               # 12
+    profiles.append(limit_profile(rng))                               # 13
     return profiles
 
 
 FULL_SCALE, ZERO, DC_PLUS, DC_ONLY, CHAIN5_OFF_A, CHAIN5_OFF_B = 6, 7, 8, 9, 10, 11
+LIMIT_A, LIMIT_B = 12, 13
+
+FULL_FRAME_CHIRPS = 1024
+
+# tap_ready modes, as the testbench numbers them
+READY_ALWAYS, READY_RANDOM, READY_LOW, READY_HOLD_LAST = range(4)
 
 
 def make_matrices():
@@ -148,11 +190,12 @@ def make_matrices():
 class Script:
     """Commands for the testbench, mirrored into the frame model as they are written."""
 
-    def __init__(self, name, profiles, matrices):
+    def __init__(self, name, profiles, matrices, model=None):
         self.name = name
         self.profiles = profiles
         self.matrices = matrices
-        self.model = m.FrameModel()
+        self.model = model or m.FrameModel()
+        self.first_frame = len(self.model.frames)
         self.lines = []
         self.drop_next = 0
 
@@ -200,6 +243,11 @@ class Script:
     def strobe(self):
         self.emit("strobe")
         self.model.strobe(False)
+
+    def last_tap_strobe(self, offset):
+        """A strobe offset cycles from the transfer of a held last tap (-1, 0 or 1)."""
+        self.emit("last_tap", offset)
+        self.model.strobe(offset < 0)
 
     def check_reset(self):
         # What a clk reset does to chirps completed since the last close point
@@ -283,9 +331,9 @@ class Script:
             self.burst((first_profile + i) % profiles, strobes=strobes)
 
     def write(self):
-        frames = self.model.frames
-        if len(frames) > MAX_FRAMES:
-            raise ValueError(f"{self.name}: {len(frames)} strobes, at most {MAX_FRAMES}")
+        frames = self.model.frames[self.first_frame:]
+        if len(self.model.frames) > MAX_FRAMES:
+            raise ValueError(f"{self.name}: {len(self.model.frames)} strobes, at most {MAX_FRAMES}")
         with open(os.path.join(OUT, self.name + ".txt"), "w") as script:
             script.write(f"# {HEADER}\n")
             script.write("\n".join(self.lines) + "\n")
@@ -477,7 +525,59 @@ def limits(s, rng):
     s.ready(1)
     s.wait_idle()
     s.rc(SOLVES, STATUS)
+    # Strobes one cycle before, in and one cycle after the cycle of a last tap
+    # transfer. Only OVERRUN raises irq meanwhile.
+    s.mload(0)
+    s.rw(STEP, 0xC0)
+    s.rw(STATUS, 0x7F)
+    s.rw(IRQ_ENABLE, 0x02)
+    s.rsync()
+    s.ready(READY_HOLD_LAST)
+    s.burst(1)
+    s.burst(2, strobes=(rng.randrange(1024),))
+    s.burst(3)
+    # overrun: the frame of burst 3 is discarded
+    s.last_tap_strobe(-1)
+    s.idle(200)
+    s.rc(STATUS, SOLVES, STATE)
+    s.rw(STATUS, 0x7F)
+    s.rsync()
+    s.burst(4)
+    s.burst(5, strobes=(rng.randrange(1024),))
+    s.burst(0)
+    s.last_tap_strobe(0)
+    s.burst(1)
+    s.idle(rng.randrange(100, 2000))
+    s.rc(STATUS, SOLVES, FRAME_CHIRPS)
+    s.last_tap_strobe(1)
+    s.idle(200)
+    s.rc(STATUS, SOLVES, STATE)
+    s.ready(READY_RANDOM)
+    s.wait_idle()
+    s.rc(STATUS, SOLVES, FRAME_CHIRPS, STATE)
+    s.rw(IRQ_ENABLE, 0x7F)
+    s.rsync()
     s.end()
+
+
+def full_frame(s, rng):
+    """1,024 back-to-back chirps of full-scale data, the longest frame of the specification."""
+    s.ready(READY_ALWAYS)
+    s.rw(STATUS, 0x7F)
+    s.rw(STEP, 0x100)
+    s.mload(1)
+    for chirp in range(FULL_FRAME_CHIRPS):
+        last = chirp == FULL_FRAME_CHIRPS - 1
+        s.burst(LIMIT_B if chirp % 3 == 2 else LIMIT_A, strobes=((rng.randrange(1024),) if last else ()))
+        if chirp == FULL_FRAME_CHIRPS // 2:
+            s.rc(FRAME_CHIRPS, STATUS, STATE)
+    s.wait_idle()
+    s.rc(FRAME_CHIRPS, SOLVES, STATUS, STATE, CHIRP_CYCLES)
+    s.end()
+    largest = max(power for _, _, power in s.model.accumulator.sums)
+    if largest > 2 ** 37:
+        raise ValueError(f"{s.name}: power sum {largest} above 2^37")
+    return largest
 
 
 def matrix(s, rng):
@@ -707,6 +807,14 @@ def main():
         frames = script.write()
         counts = " ".join(str(f.chirps) for f in frames)
         print(f"{name}: {len(script.lines)} commands, strobes closing {counts} chirps")
+        # the bench's +full_frame runs this script after the test's own
+        if name == "limits":
+            script = Script(name + "_full_frame", profiles, matrices, script.model)
+            largest = full_frame(script, random.Random(2000 + index))
+            frames = script.write()
+            counts = " ".join(str(f.chirps) for f in frames)
+            print(f"{script.name}: {len(script.lines)} commands, strobes closing {counts} chirps, "
+                  f"largest power sum {largest} (2^{math.log2(largest):.4f})")
 
 
 if __name__ == "__main__":

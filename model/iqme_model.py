@@ -229,6 +229,7 @@ class FrameModel:
         self.matrix = [(0, 0)] * (CHAINS * SUBBANDS)
         self.frames = []
         self.beat_errors = 0
+        self.chirp_results = {}
         self.reset()
 
     def reset(self):
@@ -262,7 +263,11 @@ class FrameModel:
             self.chirp[chain][first_bin + j] = words[j]
         if (chain, first_bin) == (CHAINS - 1, BINS - 4):
             self.in_progress = False
-            self.accumulator.add_chirp(chirp_sums(self.chirp), self.frame_chirps == 0)
+            # long frames repeat a few profiles, so each profile's sums are computed once
+            key = tuple(tuple(words) for words in self.chirp)
+            if key not in self.chirp_results:
+                self.chirp_results[key] = chirp_sums(self.chirp)
+            self.accumulator.add_chirp(self.chirp_results[key], self.frame_chirps == 0)
             self.frame_chirps += 1
             self.expected = (0, 0)
             self._close_pending()
