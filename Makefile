@@ -13,7 +13,7 @@ WORK := $(CURDIR)/build/flow
 STAMPS := $(WORK)/stamps
 RESULTS := $(WORK)/results/asap7/iqme/base
 ECO := $(WORK)/results/asap7/iqme/eco
-REVB_ROUNDS := 1
+REVB_ROUNDS := 1 2
 REVB := $(WORK)/results/asap7/iqme/revb_$(lastword $(REVB_ROUNDS))
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command
@@ -42,7 +42,7 @@ REVB_INPUTS := flow/config.mk constraints/iqme_b_flow.sdc constraints/iqme_inter
 .PHONY: all synth floorplan place cts route final eco revb check-floorplan picture FORCE
 .DELETE_ON_ERROR:
 
-all: eco revb
+all: fix_a revb fix-synth
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -118,75 +118,163 @@ endef
 
 $(eval $(call revb_round,1,$(ECO)))
 
+# Functional ECO 1 (eco/cross_width.patch). The patch is applied to a copy of
+# the frozen RTL, which synthesis maps with the flow's settings. Sign-off
+# proves each patched database against that netlist. eco/cross_width.tcl applies the netlist change that it
+# implies to each revision's routed database: revision A's hold ECO database
+# becomes fix_a, and revision B's round 1 database becomes round 2.
+FIX := build/fix
+FIX_RTL := $(FIX)/rtl
+FIX_SYNTH := $(WORK)/results/asap7/iqme/fix_synth
+FIX_A := $(WORK)/results/asap7/iqme/fix_a
+FIX_FILES := $(addprefix $(FIX_RTL)/,$(RTL))
+
+$(FIX_RTL)/design.json: design.json $(RTL) eco/cross_width.patch
+	rm -rf $(FIX_RTL)
+	mkdir -p $(FIX_RTL)
+	cp -r rtl $(FIX_RTL)/
+	patch -p1 -s -d $(FIX_RTL) < eco/cross_width.patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(FIX_RTL)/" + f for f in d["files"]]; json.dump(d, sys.stdout, indent=2)' > $@
+
+$(FIX)/cross_width_fix.json: eco/cross_width_fix.sv eco/cross_width_fix.ys
+	mkdir -p $(FIX)
+	for group in SIMPLE AO OA INVBUF; do zcat $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_LVT_SS_nldm_2*.lib.gz > $(FIX)/$$group.lib; done
+	yosys -q -l $(FIX)/map.log eco/cross_width_fix.ys
+
+FIX_INPUTS := flow/config.mk eco/cross_width.tcl eco/route_nets.py eco/cross_width_finish.tcl eco/cross_width_fix.sv eco/cross_width_fix.ys constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
+$(eval $(call stamp,fix_synth,$(FIX_FILES) $(SDC) flow/config.mk flow/synth_keep.tcl,$(FIX_RTL)/design.json,$(SYNTH_SETTINGS)))
+$(eval $(call stamp,fix_a,$(FIX_INPUTS) constraints/iqme_flow.sdc,$(STAMPS)/eco,$(ORFS_SETTINGS)))
+$(eval $(call stamp,revb_2,$(FIX_INPUTS) constraints/iqme_b_flow.sdc,$(STAMPS)/revb_1,$(ORFS_SETTINGS)))
+
+$(FIX_SYNTH)/1_2_yosys.v: $(STAMPS)/fix_synth
+	$(ORFS) $(SYNTH_SETTINGS) FLOW_VARIANT=fix_synth IQME_RTL='$(FIX_FILES)' do-yosys-canonicalize do-yosys do-1_synth
+
+# fix_stage VARIANT, DATABASE BEFORE, FLOW SDC
+define fix_stage
+$(WORK)/results/asap7/iqme/$(1)/6_final.gds: $(STAMPS)/$(1) | $(2)/6_final.gds $(FIX)/cross_width_fix.json
+	rm -rf $(WORK)/results/asap7/iqme/$(1)
+	mkdir -p $(WORK)/results/asap7/iqme/$(1)
+	cp $(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.spef $(WORK)/results/asap7/iqme/$(1)/
+	IQME_FIX_SDC=$(CURDIR)/$(3) IQME_FIX_NETLIST=$(CURDIR)/$(FIX)/cross_width_fix.json \
+		$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/eco/cross_width.tcl RUN_LOG_NAME_STEM=6_0_fix run
+	grep -q '^eco: placed' $(WORK)/logs/asap7/iqme/$(1)/6_0_fix.log
+	mkdir -p $(WORK)/reports/asap7/iqme/$(1)
+	cd $(WORK)/results/asap7/iqme/$(1) && openroad -python -exit $(CURDIR)/eco/route_nets.py \
+		6_0_fix_place.odb 6_0_fix_nets.txt 6_0_fix_route.odb $(WORK)/reports/asap7/iqme/$(1)/6_0_fix_drc.rpt $(NUM_CORES) \
+		> $(WORK)/logs/asap7/iqme/$(1)/6_0_route.log 2>&1
+	grep -q '^route_nets: .* wrote' $(WORK)/logs/asap7/iqme/$(1)/6_0_route.log
+	IQME_FIX_SDC=$(CURDIR)/$(3) \
+		$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/eco/cross_width_finish.tcl RUN_LOG_NAME_STEM=6_0_finish run
+	grep -q '^eco: after the repair' $(WORK)/logs/asap7/iqme/$(1)/6_0_finish.log
+	test -s $(WORK)/results/asap7/iqme/$(1)/6_1_fill.odb
+	cp $(WORK)/results/asap7/iqme/$(1)/6_1_fill.sdc $(WORK)/results/asap7/iqme/$(1)/6_final.sdc
+	$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+$(eval $(call fix_stage,fix_a,$(ECO),constraints/iqme_flow.sdc))
+$(eval $(call fix_stage,revb_2,$(WORK)/results/asap7/iqme/revb_1,constraints/iqme_b_flow.sdc))
+
+.PHONY: fix-rtl fix-netlist fix-synth fix_a
+fix-rtl: $(FIX_RTL)/design.json
+fix-netlist: $(FIX)/cross_width_fix.json
+fix-synth: $(FIX_SYNTH)/1_2_yosys.v
+fix_a: $(FIX_A)/6_final.gds
+
 # Floorplan and scan targets on the placed database
 check-floorplan: place
 	IQME_ODB=$(RESULTS)/3_place.odb IQME_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # Small layout picture of the routed database
-picture: eco
-	IQME_ODB=$(ECO)/6_final.odb IQME_IMAGE=runs/iqme_layout.png QT_QPA_PLATFORM=offscreen \
+picture: fix_a
+	IQME_ODB=$(FIX_A)/6_final.odb IQME_IMAGE=runs/iqme_layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init scripts/layout_image.tcl
 
 FORCE:
 
 # Project checks
 
-.PHONY: ci xcheck prefetch scan-check clock-check vt-check scan-en
+.PHONY: ci xcheck prefetch counters scan-check clock-check vt-check scan-en
 
 # The test command of the README, run by CI on every landing
 ci:
 	bash scripts/ci.sh
 
+# Checks of the RTL as delivered: the frozen RTL with functional ECO 1
+FIX_RTL_DIR := $(FIX_RTL)/rtl
+
 # Four-state simulation: no control output unknown after reset
-xcheck:
-	bash tests/xcheck/run.sh build/xcheck
+xcheck: fix-rtl
+	bash tests/xcheck/run.sh build/xcheck $(FIX_RTL_DIR)
 
 # No snapshot arrives in a solver pop cycle, over every bench run
-prefetch:
-	bash tests/prefetch/run.sh build/prefetch
+prefetch: fix-rtl
+	IQME_RTL_DIR=$(FIX_RTL_DIR) bash tests/prefetch/run.sh build/prefetch
+
+# FRAME_CHIRPS saturation and SOLVES wrap, in long runs outside the bench
+counters: fix-rtl
+	IQME_RTL_DIR=$(FIX_RTL_DIR) bash tests/counters/run.sh build/counters
 
 # scan_en paths in both modes at SS and FF, revision A's final database
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-scan-en: eco
+scan-en: fix_a
 	mkdir -p build/checks/scan_en
 	for corner in SS FF; do for mode in func shift; do \
 		IQME_LIBS="$$(ls $(NLDM)/asap7sc7p5t_*_*VT_$${corner}_nldm_*.lib* $(NLDM)/fakeram*.lib)" \
-		IQME_ODB=$(ECO)/6_final.odb IQME_SPEF=$(ECO)/6_final.spef IQME_SDC=constraints/iqme_$$mode.sdc \
+		IQME_ODB=$(FIX_A)/6_final.odb IQME_SPEF=$(FIX_A)/6_final.spef IQME_SDC=constraints/iqme_$$mode.sdc \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/report_scan_en.tcl \
 		> build/checks/scan_en/$${mode}_$$corner.log 2>&1 || exit 1; \
 		grep '^scan_en' build/checks/scan_en/$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
 	done; done
 
 # Scan shift through every chain of the final netlist
-scan-check: eco
-	bash tests/scan/run.sh $(ECO)/6_final.odb build/checks/scan
+scan-check: fix_a
+	bash tests/scan/run.sh $(FIX_A)/6_final.odb build/checks/scan
 
 # Insertion delay and skew of clk at SS, with the final parasitics
-clock-check: eco
-	IQME_ODB=$(ECO)/6_final.odb IQME_SPEF=$(ECO)/6_final.spef \
+clock-check: fix_a
+	IQME_ODB=$(FIX_A)/6_final.odb IQME_SPEF=$(FIX_A)/6_final.spef \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock_tree.tcl
 
 # SLVT share of the standard cells
-vt-check: eco
-	IQME_ODB=$(ECO)/6_final.odb openroad -exit -no_init scripts/check_vt_share.tcl
+vt-check: fix_a
+	IQME_ODB=$(FIX_A)/6_final.odb openroad -exit -no_init scripts/check_vt_share.tcl
 
-# Whole sign-off of both revisions, every round of B, and the project's own checks
+# Whole sign-off of both revisions as delivered (revision A with functional
+# ECO 1, revision B's last round) and the project's own checks
 .PHONY: signoff
-signoff: eco revb
-	NUM_CORES=$(NUM_CORES) IQME_REVB_ROUNDS='$(REVB_ROUNDS)' bash scripts/signoff.sh
+signoff: fix_a revb fix-synth
+	NUM_CORES=$(NUM_CORES) IQME_REVB_ROUND='$(lastword $(REVB_ROUNDS))' bash scripts/signoff.sh
 
-# Hand-off views of each revision: GDS, netlist, abstract, Liberty and SPEF of
-# each corner, and a stand-alone SDC of each mode. Revision B also gets its
-# ECO scripts and the cells that each round touched.
+# Hand-off views of each revision as delivered: GDS, netlist, abstract,
+# derated Liberty models and SPEF of each corner, and a stand-alone SDC of each
+# mode. Both get the functional ECO's patch and scripts, and B its rounds'
+# scripts, with the cells that each ECO touched.
 HANDOFF := $(CURDIR)/build/handoff
 .PHONY: handoff
-handoff: eco revb
-	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(ECO) $(HANDOFF)/A constraints/iqme_func.sdc constraints/iqme_shift.sdc
+handoff: fix_a revb
+	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(FIX_A) $(HANDOFF)/A constraints/iqme_func.sdc constraints/iqme_shift.sdc
 	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(REVB) $(HANDOFF)/B constraints/iqme_b_func.sdc constraints/iqme_b_shift.sdc
-	IQME_ODB=$(ECO)/6_final.odb IQME_PINS=$(HANDOFF)/A/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
+	IQME_ODB=$(FIX_A)/6_final.odb IQME_PINS=$(HANDOFF)/A/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
 	IQME_ODB=$(REVB)/6_final.odb IQME_PINS=$(HANDOFF)/B/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
 	cmp $(HANDOFF)/A/iqme_pins.csv $(HANDOFF)/B/iqme_pins.csv
-	mkdir -p $(HANDOFF)/B/eco
-	cp $(foreach round,$(REVB_ROUNDS),eco/revb_round_$(round).tcl) $(HANDOFF)/B/eco/
-	bash scripts/eco_rounds.sh $(WORK) '$(REVB_ROUNDS)' build/handoff-work/rounds > $(HANDOFF)/B/eco/rounds.csv
+	for revision in A B; do \
+		mkdir -p $(HANDOFF)/$$revision/eco && \
+		cp eco/cross_width.patch eco/cross_width.tcl eco/cross_width_fix.sv eco/cross_width_fix.ys $(HANDOFF)/$$revision/eco/ || exit 1; \
+	done
+	cp $(foreach round,$(REVB_ROUNDS),$(wildcard eco/revb_round_$(round).tcl)) $(HANDOFF)/B/eco/
+	bash scripts/eco_rounds.sh $(WORK) '$(REVB_ROUNDS)' build/handoff-work/rounds > $(HANDOFF)/eco_rounds.csv
+	cp $(HANDOFF)/eco_rounds.csv $(HANDOFF)/A/eco/
+	cp $(HANDOFF)/eco_rounds.csv $(HANDOFF)/B/eco/
+	$(MAKE) --no-print-directory check-models
+
+# Each revision's timing models against its flat database, port by port.
+# Both revisions are checked before a failure stops make.
+.PHONY: check-models
+check-models:
+	status=0; \
+	NUM_CORES=$(NUM_CORES) bash scripts/check_models.sh $(HANDOFF)/A $(FIX_A) || status=1; \
+	NUM_CORES=$(NUM_CORES) bash scripts/check_models.sh $(HANDOFF)/B $(REVB) || status=1; \
+	cat $(HANDOFF)/A/model_check.csv > $(HANDOFF)/model_check.csv; \
+	tail -n +2 $(HANDOFF)/B/model_check.csv >> $(HANDOFF)/model_check.csv; \
+	exit $$status

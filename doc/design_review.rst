@@ -114,3 +114,43 @@ A reading of revision A's constraints, flow scripts, run records and verificatio
      - low
      - The function group, the X check and the prefetch check run beside synthesis and placement.
      - ``.ci/run`` on a clean checkout with an empty HOME: 24 minutes on an idle machine, 6 steps passed. Synthesis and placement take about 22 of them, so the aim of 20 minutes is still missed by about 4. Shortening them means changing the flow's settings, which would change revision A's signed-off database
+
+Release 1.0.1
+-------------
+
+A reading of release 1.0 (README, verification page, integration notes, hand-off scripts, runs r09 to r11) found the gaps below. The RTL stayed frozen, so each gap is closed by a test, a check or a view, and the fault that the first one found is fixed by a functional ECO on both routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - D1
+     - No bench run went past 24 chirps, while the 40-bit sums are sized for 1,024 full-scale chirps. A frame of 1,024 chirps at the rounding limits showed that the imaginary cross part wraps where all four rounded values of a pair are -2048: a*d + b*c = +2^23 read as -2^23 in the lane's 24 bits, and a subband of eight such pairs, +2^26, read as -2^26 in the 27-bit subband sum. Every tap of the frame was wrong. The first review had checked the 40-bit sums but not the narrower sums in front of them.
+     - high
+     - Functional ECO 1 (``eco/cross_width.patch``). Neither value occurs on the negative side, so the accumulator reads the most negative code as the positive limit, which adds no register. The specification states the ranges. The netlist change is applied by ``eco/cross_width.tcl`` to both revisions' routed databases.
+     - ``test=limits,seed=5,full_frame``: fails on the frozen RTL (first error at clk cycle 1,230,236), passes on the patched RTL and on both patched netlists. Run r12
+   * - D2
+     - The specification gives the outcome of a strobe in the cycle of the last tap transfer, but the bench kept strobes away from that cycle.
+     - low
+     - No design change. The bench now holds tap 63, releases it at a chosen edge and strobes one cycle before (an overrun), at the edge and one cycle after (both accepted).
+     - ``test=limits`` (seeds 1 and 5): solves, ``STATUS``, ``SOLVES``, ``irq`` every cycle and the next tap stream against the model
+   * - D3
+     - ``FRAME_CHIRPS`` saturation at 65,535 and ``SOLVES`` wrap at 65,536 were never reached.
+     - low
+     - No design change. A test of its own, outside the bench set, reaches both.
+     - ``make counters``: frames of 3, 65,535 and 65,537 chirps read 3, 65,535 and 65,535 through the ports (134 million cycles). ``SOLVES`` is preloaded to 65,530 and counts through 65,535, 0 and 1 over seven real solves. A copy of the RTL with the two counters' limits swapped fails both
+   * - D4
+     - The hand-off Liberty models carried no on-chip-variation derate, so the SoC would time the tap outputs and ``irq`` up to 25 ps optimistically at SS and input hold up to 13 ps optimistically at FF.
+     - medium
+     - The models are written from delays that carry sign-off's derates (late on max arcs, early on min arcs, 10% on the SRAMs), with an early companion model for min clock-to-output.
+     - ``make check-models``: every port's worst setup and hold slack through the model against the flat database, both revisions, both corners, both modes, 10 ps tolerance. A model written without derates fails it by 58.8 ps
+   * - D5
+     - A second round of revision B would have overwritten the first round's sign-off record, and the round table wrote 0 cells added, removed and moved without measuring them.
+     - low
+     - Each round signs off as ``iqme_b-ROUND``. The round table compares each database with the one before it, instance by instance and net by net, and fails when one can't be read.
+     - ``make handoff`` (``eco_rounds.csv``). A probe database with one buffer added and one cell moved read 1 and 1

@@ -20,7 +20,9 @@ Views
    * - ``iqme.lef``
      - abstract with pins and obstructions (``write_abstract_lef -bloat_occupied_layers``)
    * - ``iqme_slow.lib``, ``iqme_fast.lib``
-     - timing models at SS and FF
+     - timing models at SS and FF, for max paths
+   * - ``iqme_slow_early.lib``, ``iqme_fast_early.lib``
+     - the same models for min paths
    * - ``iqme_slow.spef``, ``iqme_fast.spef``
      - parasitics of the final layout
    * - ``iqme_func.sdc``, ``iqme_shift.sdc``
@@ -29,10 +31,118 @@ Views
      - every pin with its edge, layer and position
    * - ``eco/`` (B only)
      - the ECO round scripts and ``rounds.csv``, the cells that each round touched
+   * - ``model_check.csv``
+     - each timing model against the flat database, port by port
 
-ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction, made by the flow's final stage with the platform's ``rcx_patterns.rules``. Each Liberty model is written in an OpenROAD session with only its own corner loaded, because with both corners loaded the fast model took the slow clock-to-output and would hide hold misses at the top. The models use propagated clocks, zero source latency and the flow SDC without its driving cells, since ``write_timing_model`` would otherwise add the clock port's driver (about 25 ps) to every arc. The flow SDC leaves ``scan_en`` free, so the models also hold the scan arcs. They carry no on-chip-variation derate.
+ASAP7 has one set of extraction rules, so the two SPEF files are the same extraction, made by the flow's final stage with the platform's ``rcx_patterns.rules``.
 
 The mode SDC files need no other file. We read each mode's constraints on the routed database with both corners loaded and write them back with ``write_sdc``, so every port delay names its reference register clock pin literally. That pin is the one nearest the mean clock arrival at both corners, and a port path can differ from sign-off by a fraction of a picosecond (at most 0.31 ps on revision A). Each file was read once into a fresh OpenROAD session with only the hand-off netlist, the LEFs and the Liberty, with no warning, and written back identical.
+
+Timing models
+-------------
+
+Each corner has two Liberty models of the cell ``iqme``. ``iqme_slow.lib`` and ``iqme_fast.lib`` serve max paths, and ``iqme_slow_early.lib`` and ``iqme_fast_early.lib`` serve min paths. The two files of a corner differ only in their clock-to-output arcs, so a parent reads them as a pair (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA, or a max library with its min version). The arcs already carry the sign-off derates, so the parent must set a derate of 1.0 on the ``iqme`` cell (for example ``set_timing_derate -cell_delay -early 1.0 [get_lib_cells */iqme]`` and the same with ``-late``), or its own OCV derate would scale them a second time. The output tables give the flat arrival when the parent puts the 10 fF of sign-off on the port, and the models include the clock insertion delay.
+
+Sign-off times every cell and wire with an early derate of 0.95 and a late one of 1.05, and the SRAM cells with 0.90 and 1.10. The models carry them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Data path
+     - Clock path
+     - File
+   * - setup, input to ``clk`` or ``ring_clk``
+     - late
+     - early
+     - both
+   * - hold, input to ``clk`` or ``ring_clk``
+     - early
+     - late
+     - both
+   * - clock to output
+     - late
+     - late
+     - ``iqme_CORNER.lib``
+   * - clock to output
+     - early
+     - early
+     - ``iqme_CORNER_early.lib``
+   * - ``max_clock_tree_path``, ``min_clock_tree_path``
+     -
+     - late, early
+     - both
+
+The block has no combinational path from an input to an output. At SS on revision A, for example, with the sign-off driver on ``clk`` and 10 fF on the port, ``irq`` comes 523.6 ps after ``clk`` on a max path through the models and 442.3 ps on a min path (523.6 and 441.2 ps on the flat database), and the clock tree path runs from 226.9 to 307.8 ps.
+
+``write_timing_model`` leaves ``set_timing_derate`` out of its search, so the derates have to be in the delays. We checked this on the SS corner of revision A, where the model written with the sign-off derates in the session was identical to the one written after ``unset_timing_derate``. Each corner is therefore built in two OpenROAD sessions with only that corner's Liberty loaded (with both loaded, the fast model took the slow clock-to-output).
+
+1. ``scripts/flat_delays.tcl`` reads the final database, its SPEF and the flow SDC, and writes the delay of every cell and wire arc with ``write_sdf``. The driving cells of the flow SDC are set only for the second of two SDF files, so the slews behind the ports are those of sign-off, while the wires from the input ports come from the first. ``write_sdf`` puts a driving cell's delay into the wire from its port, and the parent adds its own driver.
+2. ``scripts/write_views.tcl`` reads the same database with the flow SDC without its driving cells, scales the SDF with ``scripts/derate_sdf.awk`` and annotates it with ``read_sdf -unescaped_dividers``. The min value of each arc is scaled by the early derate and the max value by the late one, and every cell and wire arc must be annotated. ``write_timing_model`` then writes the max model. A second SDF with the early min delays in both places gives the early clock-to-output arcs, because ``write_timing_model`` takes clock-to-output from max paths alone. The timing checks of the cells are left out of the SDF, so the session computes them from its own slews.
+3. ``write_timing_model`` makes an output table give the annotated arrival at the model pin's own capacitance, and a parent adds that capacitance to its load. The annotated arrival already has the 10 fF on the port, so the table is moved up by 10 fF.
+
+The model must be written before anything else in its session times the design. After a timing report in the same session, the clock-to-output arcs came out up to 48 ps longer, because the parasitics stayed reduced with the output loads that ``write_timing_model`` takes off.
+
+``make check-models`` compares each model with the flat database (``scripts/check_models.sh``, run by ``make handoff`` too). For each revision, mode and corner, it times the final database with its SPEF, the corner's Liberty and the hand-off SDC of the mode, and a wrapper netlist that instantiates ``iqme`` with every port brought straight out, with the two models of the corner and the same SDC. In the wrapper, a port delay that counts from a reference pin counts from the clock port instead, with the pin's arrival on the flat database added (late for max delays, early for min delays), and the commands on inner pins are left out. Every port's worst setup and hold slack must then agree within 10 ps, because the largest error of the model format itself is the 8.2 ps of the ``ring_clk`` pin driven as one lumped load, while leaving out the derates moves 437 of the 460 port slacks at FF by more than that. A port with a path on one side only, or a missing file, fails the check. ``rst_n`` and ``ring_rst_n`` are bounded only by ``set_max_delay`` to their synchronizers, which the model cannot carry, so they are listed and left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Mode
+     - Corner
+     - Largest difference
+     - Largest on a ``clk`` port
+     - Result
+   * - A
+     - func, shift
+     - SS
+     - 8.20 ps (``ring_out_data[2]`` setup)
+     - 1.36 ps (``frame_strobe`` hold)
+     - pass
+   * - A
+     - func, shift
+     - FF
+     - 4.93 ps (``ring_out_data[2]`` setup)
+     - 1.48 ps (``frame_strobe`` hold)
+     - pass
+   * - B
+     - func, shift
+     - SS
+     - 8.20 ps (``ring_out_data[2]`` setup)
+     - 1.36 ps (``frame_strobe`` hold)
+     - pass
+   * - B
+     - func, shift
+     - FF
+     - 4.93 ps (``ring_out_data[2]`` setup)
+     - 1.48 ps (``frame_strobe`` hold)
+     - pass
+   * - A, written without derates
+     - func
+     - SS
+     - 58.81 ps (``ring_in_valid`` setup)
+     - 31.79 ps (``tap_ready`` setup)
+     - fail
+   * - A, written without derates
+     - func
+     - FF
+     - 31.98 ps (``ring_in_valid`` setup)
+     - 18.34 ps (``tap_ready`` setup)
+     - fail
+
+The last two rows are the same flow with every derate set to 1.0. Without the derates the model was optimistic on every port, for example by 24.6 ps on the setup slack of ``irq`` at SS and by 12.5 ps on the hold slack of ``fft_data[5]`` at FF. The ``ring_clk`` ports differ most in both cases, because the pin has 18 fF and a 27 ps wire behind it. On the flat database its driver sees that wire's resistance, and in a parent it sees one lumped load.
+
+The models leave out the following, and the parent's timing through them is only as good as these allow.
+
+* The SRAMs have typical views only, so every arc through an SRAM is an estimate, with a derate of 10% standing in for the corners.
+* The derates are flat, with no dependence on path depth or distance.
+* Both corners use the one extraction that ASAP7 has, with no separate RC corners.
+* A table is exact at 10 fF and takes its slope from the output buffer alone, without the resistance of the wire to the pin. That wire is long on some outputs (``irq`` spends 84 ps in it at SS with 10 fF), so a much larger load is timed optimistically.
+* Each input pin is a lumped capacitance, and a clock pin's arcs do not follow the slew that the parent brings.
+* The early clock-to-output arc takes the early delays along the longest path to the output, not the shortest. On the ``clk`` outputs of this block the check finds the two within 1.5 ps.
+* The models hold the scan arcs in both modes, because the flow SDC leaves ``scan_en`` free.
+* The asynchronous resets ``rst_n`` and ``ring_rst_n`` get setup and hold arcs to their clocks in place of their ``set_max_delay`` bound.
 
 Pins
 ----

@@ -80,6 +80,8 @@ Accumulator
 
 The accumulator adds the lanes' results of each subband and keeps three 40-bit sums per entry: cross real, cross imaginary and power. They sit in two single-port macros, the cross sums (256x128) and the power sums (256x64).
 
+A pair's cross parts and a subband's sums of them are carried in 24 and 27 bits. The imaginary part is the one exception to those widths. It reaches +2^23 for a pair where all four rounded values are -2048, and +2^26 for a subband of eight such pairs, one past the signed range in both cases. On the negative side it stays at or above -2^23 + 4,096 and -2^26 + 32,768, so the most negative code never occurs, and the accumulator reads it as the positive limit (the sign is the top bit unless all lower bits are zero). The real part lies within +/-8,386,560 per pair and needs no such rule.
+
 .. list-table:: Sums memory layout at address e
    :header-rows: 1
 

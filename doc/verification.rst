@@ -3,7 +3,7 @@ Verification
 
 The top-level testbench (``tb/iqme_tb.sv``) was written from the specification, not from the RTL. It drives the block only at its ports, reads registers over the ring like software, and checks every tap stream bit for bit against the reference model (``model/iqme_model.py``). The model is written in Python from the specification's arithmetic and frame rules. ``model/gen_cases.py`` writes each run's stimulus script, profiles, matrices and expected results into ``tests/cases/``, and ``model/check_model.py`` holds the model to hand-worked cases (rounding at its limits, the seed table, two Newton steps, the normalization, a pair, a projection and a blend).
 
-The sign-off command runs the bench under Verilator once for each run in ``design.json``. The whole set takes about 7 s.
+The sign-off command runs the bench under Verilator once for each run in ``design.json``. The whole set takes about 15 s, most of it the full-length frame. The RTL under test is the frozen RTL with functional ECO 1 applied (``make fix-rtl``), which is what both revisions' databases implement.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -17,7 +17,9 @@ The sign-off command runs the bench under Verilator once for each run in ``desig
    * - ``test=rates``
      - Back-to-back frames of 8 to 24 chirps with strobes at chosen beats: solves, overruns and ``irq`` against the model, and ``FIGURE busy_cycles`` (R2). An overrun and an accepted strobe in one chirp.
    * - ``test=limits`` (seeds 1 and 5)
-     - Full-scale input at both rounding limits, zero input, DC in bin 0 alone (S1), duplicate, skipped, misaligned and wrong-chain beats, a 1,023-beat burst, a reset released in mid-burst followed by four bursts (R3), ``tap_ready`` held low.
+     - Full-scale input at both rounding limits, zero input, DC in bin 0 alone (S1), duplicate, skipped, misaligned and wrong-chain beats, a 1,023-beat burst, a reset released in mid-burst followed by four bursts (R3), ``tap_ready`` held low. Strobes one cycle before the last tap transfer (an overrun), at its edge and one cycle after (both accepted), with solves, ``STATUS``, ``SOLVES``, ``irq`` and the next tap stream against the model (D2).
+   * - ``test=limits,seed=5,full_frame``
+     - The seed 5 run, then a frame of 1,024 back-to-back chirps in which every sample is a large-magnitude rounding or saturation value, one subband of each chain at -32768 throughout, so that its power sum reaches exactly 2^37. Taps bit-exact, ``FRAME_CHIRPS`` read mid-frame and as 1,024 after the solve (D1). It runs about 1.23 million cycles, and its watchdog is 1.5 ms.
    * - ``test=matrix``
      - A matrix write during a solve is refused (R4), a reload started about 2,000 cycles before a frame end, a reload with ``clk`` slower than ``ring_clk``, ``STATUS`` writes at the shortest spacing with ``clk`` nearly stopped (``COMMAND_BUSY``).
    * - ``test=resets`` (seeds 1 and 3)
@@ -30,7 +32,7 @@ The sign-off command runs the bench under Verilator once for each run in ``desig
 Mutants and coverage
 --------------------
 
-With ``LANES`` = 3 the bench catches all 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. Lines are covered to 99.6% (799 of 802) and branches to 99.5% (386 of 388). The three lines not reached are a snapshot arrival in the same solver cycle as a pop, which cannot happen (see below), and the unreachable default of a case statement in frame control.
+With ``LANES`` = 3 the bench catches all 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. Lines are covered to 99.6% (802 of 805) and branches to 99.5% (386 of 388). These figures are for the RTL with functional ECO 1. The three lines not reached are a snapshot arrival in the same solver cycle as a pop, which cannot happen (see below), and the unreachable default of a case statement in frame control.
 
 The SRAM models in ``tb/models/`` fail a run when a macro is clocked with its chip enable low, because every SRAM clock passes an ICG enabled by that chip enable. The check starts at a macro's first access after its chip enable has been low for 16 ns, as it is through every reset, so a random power-up state cannot trip it at gate level. It is active in every testbench run on the RTL and on both netlists, which keep ``scan_en`` low, and it is off in the scan shift simulation, which opens every gate. With the test enable of the c0 profile macro's clock gate tied high, every run fails with ``ERROR at 1171.590 ns: iqme_tb.dut.u_profile_c0.u_macro clocked with ce_in low``. This check catches the mutant that survived before it ("test enable of one SRAM clock gate stuck at 1").
 
@@ -52,6 +54,16 @@ Gate-level simulation
 ---------------------
 
 The sign-off command also runs every bench run on the synthesized and on the final netlist, each from several random initial states. On the first routed database this found that ``ZERO_CHAINS`` did not reset: the RTL bench starts from zeros, so it read the specified 0x00 by chance. The register now resets, and the RTL bench built with random initial state (Verilator ``+verilator+rand+reset+2``, three seeds) passes every run with the fix and fails ``test=ring`` without it.
+
+Functional ECO 1
+----------------
+
+The full-length frame failed on the frozen RTL. Where all four rounded values of a pair are -2048, a*d + b*c is +2^23, which the lane's 24-bit imaginary part holds as -2^23, and a subband of eight such pairs sums to +2^26, which the 27-bit subband sum holds as -2^26. Every tap of the frame was wrong (first error at clk cycle 1,230,236, tap 0 of chain 0 reads (-278, -1525) against the model's (-1326, -1379)). The short frames of ``test=limits`` hid it, because their matrix saturates the projection. The fix is ``eco/cross_width.patch``, applied to a copy of the RTL, and the netlist change on both routed databases (``eco/cross_width.tcl``). The bench, coverage and mutants run on the patched RTL, and the sign-off command proves each patched netlist against it.
+
+Counter limits
+--------------
+
+``tests/counters/run.sh`` (``make counters``, also in CI) runs a small testbench of its own on the patched RTL. Frames of 3, 65,535 and 65,537 chirps of zero data read ``FRAME_CHIRPS`` = 3, 65,535 and 65,535 through the ring, which takes 134 million cycles. ``SOLVES`` is not run to its wrap through the ports, which would take about 26 minutes at 440,000 cycles a second: the test runs two solves from reset, then preloads the counter to 65,530 from the testbench and runs seven real solves, reading 65,530 to 65,535, 0 and 1. A copy of the RTL in which ``FRAME_CHIRPS`` wraps and ``SOLVES`` saturates fails both (``FRAME_CHIRPS reads 1 (00000001), expected 65535``, ``SOLVES reads 65535 (0000ffff), expected 0``).
 
 Prefetch check
 --------------
@@ -117,7 +129,7 @@ The sign-off command proves some properties and samples others. The table gives 
 Not tested
 ----------
 
-- ``FRAME_CHIRPS`` saturation and ``SOLVES`` wrap need far longer runs than the bench allows.
-- Frames longer than 24 chirps at back-to-back bursts, and the full 1,024-chirp frame.
-- A strobe in the same cycle as the last tap transfer. The specification says it is accepted, but the bench keeps strobes away from that cycle.
+- ``SOLVES`` wrap through the ports. It is reached from a preloaded value (see Counter limits).
+- Full-length frames of other data than the limit values, and frames between 24 and 1,024 chirps.
+- The sums' bits 38 and 39. No input within the specification sets them, so a 38-bit sum would also pass the full frame.
 - Scan shift, which has its own simulation on the stitched netlist.

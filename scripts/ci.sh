@@ -27,15 +27,19 @@ mkdir -p build/ci
 : >build/ci/failed
 start=$(date +%s)
 
+# The delivered RTL is the frozen RTL with functional ECO 1 applied
+make fix-rtl >build/ci/fix-rtl.log 2>&1 || echo "function" >>build/ci/failed
+
 # The function group runs beside synthesis and placement, which use at most
 # two cores for most of their time
 { signoff_step build/ci/function --only lock,design,bench,mutants,coverage -j 6 || echo "function" >>build/ci/failed; } &
 { make xcheck >build/ci/xcheck.log 2>&1 || echo "xcheck" >>build/ci/failed; } &
 { make prefetch >build/ci/prefetch.log 2>&1 || echo "prefetch" >>build/ci/failed; } &
+{ make counters >build/ci/counters.log 2>&1 || echo "counters" >>build/ci/failed; } &
 layout_steps &
 wait
 
-for step in function place early floorplan xcheck prefetch; do
+for step in function place early floorplan xcheck prefetch counters; do
   echo "=== $step"
   case $step in
     function|early) tail -n 20 "build/ci/$step.log" ;;
@@ -46,5 +50,5 @@ done
 failed=$(sort -u build/ci/failed | wc -l)
 names=$(sort -u build/ci/failed | tr '\n' ' ')
 echo "failed steps: ${names:-none}"
-echo "ci: $((6 - failed)) passed, $failed failed in $(( $(date +%s) - start )) s"
+echo "ci: $((7 - failed)) passed, $failed failed in $(( $(date +%s) - start )) s"
 [ "$failed" -eq 0 ]

@@ -85,20 +85,36 @@ copy_files() {
 step copy copy_files
 
 # Timing models and abstract. write_timing_model keeps the driving cells, so
-# they are taken out of a copy of the flow's SDC.
+# they are taken out of a copy of the flow's SDC, and read only for the flat
+# delays that the models are built from.
 model_sdc="$out/logs/model.sdc"
+drivers_sdc="$out/logs/drivers.sdc"
 grep -v '^set_driving_cell ' "$results/6_final.sdc" > "$model_sdc"
+grep '^set_driving_cell ' "$results/6_final.sdc" > "$drivers_sdc" || fail "$results/6_final.sdc has no driving cells"
 grep -q '^create_clock ' "$model_sdc" || fail "$results/6_final.sdc has no clock"
 ! grep -q 'set_driving_cell' "$model_sdc" || fail "a driving cell is left in $model_sdc"
+
+delays() {
+  local corner=$1 libs=$2
+  run_openroad "$out/logs/delays_$corner.log" scripts/flat_delays.tcl \
+    IQME_ODB="$results/6_final.odb" IQME_SPEF="$out/iqme_$corner.spef" IQME_SDC="$model_sdc" \
+    IQME_DRIVERS="$drivers_sdc" IQME_LIBS="$libs" \
+    IQME_WIRES_SDF="$out/logs/wires_$corner.sdf" IQME_SDF="$out/logs/flat_$corner.sdf"
+}
 
 views() {
   local corner=$1 libs=$2 lef=${3:-}
   run_openroad "$out/logs/views_$corner.log" scripts/write_views.tcl \
     IQME_ODB="$results/6_final.odb" IQME_SPEF="$out/iqme_$corner.spef" IQME_SDC="$model_sdc" \
-    IQME_LIBS="$libs" IQME_CORNER="$corner" IQME_LIB="$out/iqme_$corner.lib" IQME_LEF="$lef"
-  [ -s "$out/iqme_$corner.lib" ] || fail "no timing model at $corner"
+    IQME_WIRES_SDF="$out/logs/wires_$corner.sdf" IQME_SDF="$out/logs/flat_$corner.sdf" \
+    IQME_LIBS="$libs" IQME_CORNER="$corner" IQME_LIB="$out/iqme_$corner.lib" \
+    IQME_EARLY_LIB="$out/iqme_${corner}_early.lib" IQME_WORK="$out/logs" IQME_LEF="$lef"
+  [ -s "$out/iqme_$corner.lib" ] && [ -s "$out/iqme_${corner}_early.lib" ] || fail "no timing models at $corner"
+  rm -f "$out/logs"/*_"$corner".sdf
 }
+step delays_slow delays slow "$slow_libs"
 step views_slow views slow "$slow_libs" "$out/iqme.lef"
+step delays_fast delays fast "$fast_libs"
 step views_fast views fast "$fast_libs"
 [ -s "$out/iqme.lef" ] || fail "no abstract"
 
@@ -184,19 +200,28 @@ iqme hand-off views, made by scripts/handoff.sh from $(label "$results")
 iqme.gds                         layout (6_final.gds), with the SRAMs as the kit's abstract cells
 iqme.v                           netlist with scan (6_final.v)
 iqme.lef                         abstract, from write_abstract_lef -bloat_occupied_layers
-iqme_slow.lib, iqme_fast.lib     timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+iqme_slow.lib, iqme_fast.lib     timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), for max paths
+iqme_slow_early.lib, iqme_fast_early.lib   the same models for min paths
 iqme_slow.spef, iqme_fast.spef   parasitics
 iqme_func.sdc, iqme_shift.sdc    constraints of the functional and scan shift modes
+model_check.csv                  each model against the flat database, port by port
 
 ASAP7 has one extraction rule set, so the two SPEF files are the same extraction. Both are
 copies of 6_final.spef, the flow's extraction of the final database with OpenROAD's
 extract_parasitics and the platform's rcx_patterns.rules.
 
 Each timing model was written by write_timing_model in an OpenROAD session that loaded only
-its own corner's Liberty. It was made from the final database with that SPEF, propagated
-clocks, zero source latency, and the flow's SDC (6_final.sdc) without its driving cells.
-The flow SDC leaves scan_en free, so the models also carry the scan arcs. The SRAM macros
-have a typical view only, which serves at both corners, so arcs through them are estimates.
+its own corner's Liberty, from the final database with its delays annotated from an SDF of
+the flat design (this SPEF, the flow's SDC with its driving cells and loads), propagated
+clocks and zero source latency. write_timing_model leaves set_timing_derate out, so the
+sign-off derates are in the annotated delays: 0.95 and 1.05 on every cell and wire, 0.90 and
+1.10 on the SRAM macros. In iqme_CORNER.lib the setup arcs take late data and an early clock,
+the hold arcs early data and a late clock, and clock-to-output is late. iqme_CORNER_early.lib
+differs only in its clock-to-output arcs, which are early (read it with read_liberty -min, or
+as the min library). The models carry the derates already, so the parent must set a derate of
+1.0 on the iqme cell. The output tables give the flat arrival at the 10 fF sign-off load.
+The flow SDC leaves scan_en free, so the models also carry the scan arcs. The SRAM macros have
+a typical view only, which serves at both corners, so arcs through them are estimates.
 
 The SDC files read on their own. The mode SDC was read on the final database with this SPEF
 and both corners loaded, and written back with write_sdc. Every input and output delay

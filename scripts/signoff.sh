@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow_results=build/flow/results/asap7/iqme
-rounds="${IQME_REVB_ROUNDS:-1}"
+round="${IQME_REVB_ROUND:-2}"
 threads="${NUM_CORES:-8}"
 
 passed=0
@@ -49,18 +49,13 @@ checks() {
     openroad -exit -no_init -threads "$threads" scripts/check_floorplan.tcl
 }
 
-# Revision A and every round of revision B, each on its own database. The
-# whole runs go side by side and share the cores.
-tags=(iqme)
-configs=(signoff/iqme.toml)
-settings=("results=$flow_results/eco")
-databases=("$flow_results/eco")
-for round in $rounds; do
-  tags+=("iqme_b-$round")
-  configs+=(signoff/iqme_b.toml)
-  settings+=("round=$round")
-  databases+=("$flow_results/revb_$round")
-done
+# Revision A with functional ECO 1, and revision B's last round, each on its
+# own database. Earlier rounds keep the records of their own runs. The whole
+# runs go side by side and share the cores.
+tags=(iqme "iqme_b-$round")
+configs=(signoff/iqme.toml signoff/iqme_b.toml)
+settings=("results=$flow_results/fix_a" "round=$round")
+databases=("$flow_results/fix_a" "$flow_results/revb_$round")
 share=$(( threads / ${#tags[@]} > 2 ? threads / ${#tags[@]} : 2 ))
 
 pids=()
@@ -69,7 +64,7 @@ for index in "${!tags[@]}"; do
   pids+=($!)
 done
 
-step xcheck bash tests/xcheck/run.sh build/xcheck
+step xcheck bash tests/xcheck/run.sh build/xcheck build/fix/rtl/rtl
 for index in "${!tags[@]}"; do
   checks "${tags[$index]}" "${databases[$index]}"
 done

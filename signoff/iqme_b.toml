@@ -1,17 +1,21 @@
-# iqme revision B (0.943 ns): timing ECO rounds on revision A's signed-off database
+# iqme revision B (0.943 ns): ECO rounds on revision A's routed database. Round 1
+# swaps threshold voltages for setup, round 2 is functional ECO 1.
 include = ["signoff/iqme.limits.toml", "signoff/iqme.common.toml"]
-design = "design.json"
+
+# The frozen RTL with eco/cross_width.patch applied (make fix-rtl)
+design = "build/fix/rtl/design.json"
 patience = 4
 
 name = "iqme_b-$round"
 
 # One configuration serves every round, so each round's record has a name of its own
 [vars]
-round = "1"
+round = "2"
 results = "build/flow/results/asap7/iqme/revb_$round"
 
 [files]
-synth = "$results/1_2_yosys.v"
+# The patched RTL as synthesized (make fix-synth)
+synth = "build/flow/results/asap7/iqme/fix_synth/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
@@ -23,16 +27,17 @@ sdc = ["constraints/iqme_b_func.sdc"]
 name = "shift"
 sdc = ["constraints/iqme_b_shift.sdc"]
 
-# RTL, outline, pins, macros and clock tree of revision A stay fixed. The
-# rounds may resize, swap threshold voltage, add buffers and move cells.
 # The workload runs clk at revision B's period
 [power]
 workload = "+test=workload +seed=1 +period_ns=0.943"
 
+# Outline, pins, macros and clock tree of revision A stay fixed. The rounds
+# may resize, swap threshold voltage, add buffers and move cells, and the
+# functional ECO changes logic.
 [frozen]
 start = "build/flow/results/asap7/iqme/eco/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "revision B is reached by timing ECO rounds on revision A's routed database"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "revision B is reached by ECO rounds on revision A's routed database, and functional ECO 1 in round 2 changes the logic of the imaginary subband sums"
 
 [[goal]]
 figure = "period_ns"
