@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with its own clock tree, in two revisions built from the same RTL. Revision A runs ``clk`` at 1.02 GHz (0.980 ns). Revision B runs it at 1.06 GHz (0.943 ns) and differs from A only in the threshold voltage of the cells that its ECO rounds swapped, so both have the same outline, pins, macros, clock tree and wires. Four copies serve the SoC's 32 receive chains, each with its own range FFT stream, tap stream, frame strobe and interrupt, and all four on one register ring.
+The block is delivered as a hard macro with its own clock tree, in two revisions built from the same RTL. Revision A runs ``clk`` at 1.02 GHz (0.980 ns). Revision B runs it at 1.06 GHz (0.943 ns). Both carry functional ECO 1, which fixes the imaginary cross sums at their positive limit (``eco/cross_width.patch``): 192 cells in free sites and their nets, the same in both. Revision B differs from A in the threshold voltage of the cells that its timing rounds swapped, so both have the same outline, pins, macros and clock tree. Four copies serve the SoC's 32 receive chains, each with its own range FFT stream, tap stream, frame strobe and interrupt, and all four on one register ring.
 
 Views
 -----
 
-``make handoff`` writes the views of revision A into ``build/handoff/A/`` and those of revision B into ``build/handoff/B/``. Both come from ``scripts/handoff.sh`` on the final database of their revision (A after its hold ECO stage, B after its last round).
+``make handoff`` writes the views of revision A into ``build/handoff/A/`` and those of revision B into ``build/handoff/B/``. Both come from ``scripts/handoff.sh`` on the final database of their revision (A after its hold ECO stage and functional ECO 1, B after its last round, which is functional ECO 1).
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,8 @@ Views
      - constraints of the two modes, each standing alone
    * - ``iqme_pins.csv``
      - every pin with its edge, layer and position
-   * - ``eco/`` (B only)
-     - the ECO round scripts and ``rounds.csv``, the cells that each round touched
+   * - ``eco/``
+     - the functional ECO's patch and scripts, B's round scripts, and ``eco_rounds.csv``, the cells that each ECO touched, measured against the database before it
    * - ``model_check.csv``
      - each timing model against the flat database, port by port
 
@@ -177,7 +177,7 @@ Pins
 Clocks and resets
 -----------------
 
-``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 315.7 ps at SS with extracted parasitics (SRAM clock pins 277.9 to 309.8 ps), with a skew of 43.8 ps over every sink, in both revisions (runs r10 and r11), because the ECO rounds leave the tree alone. The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
+``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 315.7 ps at SS with extracted parasitics (SRAM clock pins 277.9 to 309.8 ps), with a skew of 43.8 ps over every sink, in both revisions (runs r10 and r11), because the ECO rounds leave the tree alone (run r12 measured the same after functional ECO 1). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
 
 ``rst_n`` and ``ring_rst_n`` may be driven asynchronously. Each is synchronized inside, in assertion as well as in release, and must stay low for at least four cycles of its clock with that clock running.
 
@@ -256,4 +256,4 @@ The SRAMs have typical views only. Every figure that includes them is an estimat
 Rebuilding
 ----------
 
-``make`` rebuilds both revisions from the committed files into ``build/``: revision A from synthesis through routing and its hold ECO stage (``flow/eco.tcl``), then revision B's rounds (``eco/revb_round_1.tcl``) on A's final database. A stage reruns only when the content of its inputs changes. ``make eco`` stops after revision A and ``make revb`` builds revision B. ``make signoff`` signs off both, and ``make handoff`` writes the views above.
+``make`` rebuilds both released databases from the committed files into ``build/``: revision A from synthesis through routing and its hold ECO stage (``flow/eco.tcl``), then revision B's round 1 (``eco/revb_round_1.tcl``) on A's final database. It then applies functional ECO 1 to both: the patch to a copy of the RTL (``make fix-rtl``), whose synthesis (``make fix-synth``) is the netlist that sign-off proves the patched databases against, and the netlist change to A's database (``make fix_a``) and to B's round 1 database as B's round 2. A stage reruns only when the content of its inputs changes. ``make eco`` stops at released revision A and ``make revb`` builds revision B with both rounds. ``make signoff`` signs off both, and ``make handoff`` writes the views above.

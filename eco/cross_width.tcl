@@ -132,7 +132,8 @@ dict for {name cell} [dict get $patch cells] {
   lappend new_insts $inst
   dict for {pin bits} [dict get $cell connections] {
     set bit [lindex $bits 0]
-    if {![string is integer $bit]} {
+    # Yosys numbers nets from 2 and writes constants as 0, 1 and x
+    if {![string is integer $bit] || $bit < 2} {
       fail "constant $bit on [dict get $cell type]/$pin"
     }
     if {![dict exists $nets $bit]} {

@@ -1,5 +1,5 @@
-# Functional ECO 1 on a routed database, after eco/route_nets.py: fill,
-# extracted parasitics, and threshold-voltage swaps where setup fell short
+# Functional ECO 1 on a routed database, after eco/route_nets.py: fill, then
+# the threshold-voltage swaps that setup needs, found on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_fix_route.odb 6_final.sdc
@@ -16,6 +16,11 @@ proc fail {message} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Extraction orders the wires, which rewrites their encoding and lost two
+# segments on the way to GDS, so the database is written before it and the
+# swaps are applied in a session of their own (eco/apply_swaps.tcl)
+write_db $::env(RESULTS_DIR)/6_0_fix_fill.odb
 
 # Extracted parasitics of the patched wires, at both corners
 define_process_corner -ext_model_index 0 X
@@ -92,7 +97,7 @@ while {[sta::worst_slack_cmd max] < $setup_margin} {
       dict set refused $name 1
       continue
     }
-    lappend swaps "$name $master -> [get_property $twin name] (path to $endpoint)"
+    lappend swaps [list $name $master -> [get_property $twin name] "(path to $endpoint)"]
     set done 1
     break
   }
@@ -110,5 +115,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set list [open $::env(RESULTS_DIR)/6_0_fix_swaps.txt w]
+foreach swap $swaps {
+  puts $list [list [lindex $swap 0] [lindex $swap 3]]
+}
+close $list

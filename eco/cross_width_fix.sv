@@ -25,8 +25,8 @@ module iqme_cross_width_patch (
 );
 
   logic [2:0] lane_limit;
-  logic [2:0] step_a;
-  logic [2:0] step_b;
+  logic [1:0] step_a;
+  logic [1:0] step_b;
   logic       clear;
 
   iqme_fix_lane_limit u_lane_limit_0 (.value_n (lane0_n), .limit (lane_limit[0]));
@@ -69,8 +69,8 @@ endmodule
 module iqme_fix_step (
   input  logic [2:0] lane_limit,
   input  logic [2:0] offset_n,
-  output logic [2:0] step_a,
-  output logic [2:0] step_b
+  output logic [1:0] step_a,
+  output logic [1:0] step_b
 );
 
   logic [2:0] offset;
@@ -78,18 +78,19 @@ module iqme_fix_step (
   assign offset = ~offset_n;
 
   // Lane n joins the first sum while offset + n < 8
-  assign step_a = 3'(lane_limit[0]) + (offset != 3'd7 ? 3'(lane_limit[1]) : 3'd0) + (offset < 3'd6 ? 3'(lane_limit[2]) : 3'd0);
-  assign step_b = (offset == 3'd7 ? 3'(lane_limit[1]) : 3'd0) + (offset >= 3'd6 ? 3'(lane_limit[2]) : 3'd0);
+  assign step_a = 2'(lane_limit[0]) + (offset != 3'd7 ? 2'(lane_limit[1]) : 2'd0) + (offset < 3'd6 ? 2'(lane_limit[2]) : 2'd0);
+  assign step_b = (offset == 3'd7 ? 2'(lane_limit[1]) : 2'd0) + (offset >= 3'd6 ? 2'(lane_limit[2]) : 2'd0);
 
 endmodule
 
 module iqme_fix_add (
   input  logic [2:0] sum,
-  input  logic [2:0] step,
+  input  logic [1:0] step,
   output logic [2:0] fixed
 );
 
-  assign fixed = sum + step;
+  // At most three lanes are at the limit, so the step fits in two bits
+  assign fixed = sum + {1'b0, step};
 
 endmodule
 

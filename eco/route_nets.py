@@ -2,39 +2,45 @@
 #
 # The detailed router routes every net that has a guide, and the database
 # keeps guides for all of them, so on its own it would route the whole block
-# again. Here each held signal net lends its wire's shapes to routing
-# obstructions, and its wire and its cell pins are detached for the run, so the
+# again. Here each held signal net lends its wire's shapes to a special net of
+# its own, and its wire and its cell pins are detached for the run, so the
 # router sees fixed metal where that net runs and routes only the touched
-# nets. Afterwards the obstructions go and the wires and pins come back
-# unchanged. (Marking the held nets special instead crashed the router where
-# it writes pin access points back.)
+# nets. Afterwards the special nets go and the wires and pins come back
+# unchanged. Marking the held nets special in place crashed the router where
+# it writes pin access points back.
 #
 # A new cell can sit under a held wire that blocks its pins. Where a marker
-# remains against an obstruction, the held nets with a shape there are
-# released with their global routing guides and routed again, and the router
-# runs once more, for a few rounds at most.
+# remains against a held wire, the held nets with a shape there are added to
+# RELEASED.txt and the script exits with 3. Run again, it routes them too,
+# with their global routing guides, from a fresh start. A second call of the
+# router in one session routed the nets of the first call again and left
+# many more markers.
 #
-# openroad -python eco/route_nets.py IN.odb NETS.txt OUT.odb DRC_REPORT THREADS
+# openroad -python eco/route_nets.py IN.odb NETS.txt RELEASED.txt OUT.odb DRC_REPORT THREADS
 
+import os
 import re
 import sys
 
 import odb
 from openroad import Design, Tech
 
-source, names, target, report, threads = sys.argv[1:6]
-rounds = 4
-passes = 4
+source, names, released_names, target, report, threads = sys.argv[1:7]
+passes = 12
 bucket = 5000
 
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
+tech_db = block.getDb().getTech()
 units = block.getDbUnitsPerMicron()
 
 touched = set(line.strip() for line in open(names) if line.strip())
-for name in touched:
+released = set()
+if os.path.exists(released_names):
+    released = set(line.strip() for line in open(released_names) if line.strip())
+for name in touched | released:
     if block.findNet(name) is None:
         sys.exit(f"route_nets: no net {name}")
 
@@ -48,42 +54,73 @@ def via_boxes(shape):
             yield layer, box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y
 
 
-# Held wires become obstructions, filed by place for the release below
+# Held wires move to special nets, filed by place for the release below
 held = {}
 places = {}
-obstruction_count = 0
+shape_count = 0
 path = odb.dbWirePath()
 path_shape = odb.dbWirePathShape()
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getName() in touched:
+        continue
+    if net.getName() in released:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
         continue
     guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
               for guide in net.getGuides()]
     net.clearGuides()
     iterms = list(net.getITerms())
     wire = net.getWire()
-    obstructions = []
+    twin = None
     if wire is not None:
+        twin = odb.dbNet_create(block, f"route_nets_hold_{net.getId()}")
+        twin.setSpecial()
+        twin.setSigType("SIGNAL")
+        twin_wire = odb.dbSWire_create(twin, "ROUTED")
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         while paths.getNextPath(path):
             while paths.getNextShape(path_shape):
                 shape = path_shape.shape
                 if shape.isVia():
+                    x, y = shape.getViaXY()
+                    odb.dbSBox_create(twin_wire, shape.getTechVia() or shape.getVia(), x, y, "NONE")
                     boxes = list(via_boxes(shape))
                 else:
                     boxes = [(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
+                    odb.dbSBox_create(twin_wire, *boxes[0], "NONE")
+                shape_count += 1
                 for layer, x1, y1, x2, y2 in boxes:
-                    obstructions.append(odb.dbObstruction_create(block, layer, x1, y1, x2, y2))
                     for bx in range(x1 // bucket, x2 // bucket + 1):
                         for by in range(y1 // bucket, y2 // bucket + 1):
                             places.setdefault((bx, by), []).append((net.getName(), layer.getName(), x1, y1, x2, y2))
         wire.detach()
     for iterm in iterms:
         iterm.disconnect()
-    obstruction_count += len(obstructions)
-    held[net.getName()] = (net, wire, guides, obstructions, iterms)
-print(f"route_nets: {len(held)} nets held, {obstruction_count} obstructions, {len(touched)} nets to route")
+    held[net.getName()] = (net, wire, guides, twin, iterms)
+touched |= released
+
+# Global routing leaves a net with all its pins in one gcell without a guide,
+# so such a net gets guides over its pins' gcells, one gcell wider, on M1 to M3
+gcell = 570
+local = 0
+for name in touched:
+    net = block.findNet(name)
+    if len(list(net.getGuides())) or not len(list(net.getITerms())) + len(list(net.getBTerms())):
+        continue
+    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    x1 = (min(box.xMin() for box in boxes) // gcell - 1) * gcell
+    y1 = (min(box.yMin() for box in boxes) // gcell - 1) * gcell
+    x2 = (max(box.xMax() for box in boxes) // gcell + 2) * gcell
+    y2 = (max(box.yMax() for box in boxes) // gcell + 2) * gcell
+    area = odb.Rect(x1, y1, x2, y2)
+    for layer, via_layer in (("M1", "M2"), ("M2", "M2"), ("M2", "M3"), ("M3", "M3")):
+        guide = odb.dbGuide.create(net, tech_db.findLayer(layer), tech_db.findLayer(via_layer), area, False)
+        if layer == "M1":
+            guide.setIsConnectedToTerm(True)
+    local += 1
+print(f"route_nets: {len(held)} nets held, {shape_count} shapes, {len(touched)} nets to route, {len(released)} of them released, {local} local")
 
 
 def markers():
@@ -92,7 +129,7 @@ def markers():
     for entry in re.finditer(r"srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text):
         sources, x1, y1, x2, y2, layer = entry.groups()
         box = [round(float(value) * units) for value in (x1, y1, x2, y2)]
-        found.append(("obstruction" in sources, layer, box))
+        found.append(("route_nets_hold_" in sources or "obstruction" in sources, layer, box))
     if len(found) != text.count("violation type:"):
         sys.exit(f"route_nets: cannot read every marker in {report}")
     return found
@@ -103,46 +140,36 @@ def reconnect(net, iterms):
         iterm.connect(net)
 
 
-def release(name):
-    net, wire, guides, obstructions, iterms = held.pop(name)
-    for obstruction in obstructions:
-        odb.dbObstruction_destroy(obstruction)
-    reconnect(net, iterms)
-    if wire is not None:
-        odb.dbWire_destroy(wire)
-    for layer, via_layer, box, congested in guides:
-        odb.dbGuide.create(net, layer, via_layer, box, congested)
-    touched.add(name)
-
-
 design.evalTclString(f"set_thread_count {threads}")
-margin = round(0.05 * units)
-for round_index in range(rounds):
-    design.evalTclString(f"detailed_route -output_drc {report} -verbose 1 -droute_end_iter {passes}")
-    found = markers()
-    print(f"route_nets: round {round_index + 1}, {len(found)} markers, {len(touched)} nets routed")
-    if not found:
-        break
-    blocking = set()
-    for against_obstruction, layer, (x1, y1, x2, y2) in found:
-        if not against_obstruction:
-            continue
-        for bx in range((x1 - margin) // bucket, (x2 + margin) // bucket + 1):
-            for by in range((y1 - margin) // bucket, (y2 + margin) // bucket + 1):
-                for name, shape_layer, sx1, sy1, sx2, sy2 in places.get((bx, by), []):
-                    if (name in held and shape_layer == layer and sx1 <= x2 + margin and sx2 >= x1 - margin
-                            and sy1 <= y2 + margin and sy2 >= y1 - margin):
-                        blocking.add(name)
-    if not blocking and round_index > 0:
-        break
-    for name in sorted(blocking):
-        release(name)
-    print(f"route_nets: released {len(blocking)} held nets: {' '.join(sorted(blocking))}")
+design.evalTclString(f"detailed_route -output_drc {report} -verbose 1 -droute_end_iter {passes}")
+found = markers()
+print(f"route_nets: {len(found)} markers, {len(touched)} nets routed")
 
-# Wires back, obstructions gone
-for net, wire, guides, obstructions, iterms in held.values():
-    for obstruction in obstructions:
-        odb.dbObstruction_destroy(obstruction)
+# Held nets with a shape at a marker against held wires
+margin = round(0.05 * units)
+blocking = set()
+for against_held, layer, (x1, y1, x2, y2) in found:
+    if not against_held:
+        continue
+    for bx in range((x1 - margin) // bucket, (x2 + margin) // bucket + 1):
+        for by in range((y1 - margin) // bucket, (y2 + margin) // bucket + 1):
+            for name, shape_layer, sx1, sy1, sx2, sy2 in places.get((bx, by), []):
+                if (shape_layer == layer and sx1 <= x2 + margin and sx2 >= x1 - margin
+                        and sy1 <= y2 + margin and sy2 >= y1 - margin):
+                    blocking.add(name)
+if found:
+    if not blocking:
+        sys.exit(f"route_nets: {len(found)} markers left and no held net to release, see {report}")
+    with open(released_names, "a") as names_file:
+        for name in sorted(blocking):
+            names_file.write(name + "\n")
+    print(f"route_nets: release {len(blocking)} held nets and run again: {' '.join(sorted(blocking))}")
+    sys.exit(3)
+
+# Wires and pins back, special nets gone
+for net, wire, guides, twin, iterms in held.values():
+    if twin is not None:
+        odb.dbNet_destroy(twin)
     reconnect(net, iterms)
     if wire is not None:
         wire.attach(net)
@@ -150,8 +177,6 @@ for net, wire, guides, obstructions, iterms in held.values():
 unrouted = [name for name in touched if block.findNet(name).getWire() is None]
 if unrouted:
     sys.exit(f"route_nets: {len(unrouted)} routed nets have no wire, {unrouted[:5]}")
-if found:
-    sys.exit(f"route_nets: {len(found)} markers left, see {report}")
 
 design.writeDb(target)
 print(f"route_nets: {len(touched)} nets routed, wrote {target}")

@@ -4,26 +4,31 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
-**Status: release 1.0, both revisions signed off.** Revision A (0.980 ns) is routed to GDS, and its hold ECO database gave `SIGNOFF PASS` from a clean checkout (run r10). Revision B (0.943 ns) is one round of threshold-voltage swaps on that database, 44 cells, and gave `SIGNOFF PASS` with its own configuration (run r11). Every project check passed on both. Figures name their run in `runs/runs.rst`.
+**Status: release 1.0.1 in progress.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases: the RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, and the netlist change is 192 cells placed in free sites with only their nets and 18 neighbouring nets routed again (run r12). Both patched databases were signed off from this working tree, not yet from a clean checkout, so release 1.0.1 is not tagged. Figures name their run in `runs/runs.rst`.
 
-**RTL freeze:** the RTL of commit 045869c is frozen for both revisions. Revision B changes no RTL and no test, so `eco/` holds its round scripts and no patch.
+**RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds both released databases. Functional ECO 1 is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and both revisions as delivered implement that copy. Revision B's round 1 changes no RTL.
 
 | Target (the specification's) | Revision A | Revision B | Run | State |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B) | +24.4 ps setup at 0.980 ns | +5.0 ps setup at 0.943 ns | r10, r11 | met |
-| Hold at SS and FF | +25.9 ps SS, +5.4 ps FF | +25.9 ps SS, +5.4 ps FF | r10, r11 | met |
-| ECO rounds touch at most 5% of revision A's 52,155 instances | | 44 cells (0.08%) in one round | r11 | met |
-| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | r10, r11 | met |
-| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 43.8 ps, 315.7 ps (own script) | 43.8 ps, 315.7 ps (own script) | r10, r11 | met |
-| SLVT at most 28% of cells | 0.1% (own script) | 0.2% (own script) | r10, r11 | met |
-| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | r10, r11 | met |
-| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | same wires | r10, r11 | met |
-| Static IR drop at most 3% per rail | 0.80% VDD, 0.85% VSS | 0.81% VDD, 0.86% VSS | r10, r11 | met |
-| Power on `test=workload` (estimate) | 72.9 mW | 74.1 mW | r10, r11 | reported |
+| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B) | SETUP_A at 0.980 ns | SETUP_B at 0.943 ns | r12 | STATE_SETUP |
+| Hold at SS and FF | HOLD_A | HOLD_B | r12 | STATE_HOLD |
+| ECO rounds touch at most 5% of revision A's 52,155 instances | functional ECO: TOUCH_A | TOUCH_B in two rounds | r12 | met |
+| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | r12 | STATE_MODES |
+| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | CLOCK_A (own script) | CLOCK_B (own script) | r12 | met |
+| SLVT at most 28% of cells | SLVT_A (own script) | SLVT_B (own script) | r12 | met |
+| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | r12 | met |
+| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | routed wires and pins checked | r12 | met |
+| Static IR drop at most 3% per rail | IR_A | IR_B | r12 | STATE_IR |
+| Power on `test=workload` (estimate) | POWER_A | POWER_B | r12 | reported |
 | Fill at most 32 cycles over 2,048 / LANES per chirp | 9.3 cycles (LANES = 3) | same RTL | bench `test=workload` | met |
-| About 47,000 placed cells (ceiling 94,000) | 47,907 without buffers and ties, 52,155 in all | same cells | r07 | met |
+| About 47,000 placed cells (ceiling 94,000) | 47,907 without buffers and ties, 52,155 in all before the ECO | same cells | r07 | met |
 
-Figures are sign-off's unless marked, from runs r10 and r11 of commit 8858849 (the clean-checkout `make signoff`). The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proves the final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them, so the other 349 windows were not checked. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
+Figures are sign-off's unless marked, from run r12 of commit COMMIT in the working tree. The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. Its DRC deck ran on a draw of the die's 437 windows, so the other windows were not checked. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
+
+Open for release 1.0.1:
+
+- A clean-checkout `make signoff` of both revisions and `signoff run --release` on both, recorded in `runs/`, then the tag `v1.0.1`. The route of the functional ECO releases neighbouring nets by its own markers, so the clean rebuild must show the same 18 nets and 0 markers.
+- `.ci/run` has not yet run on this change set.
 
 ## Documents
 
@@ -47,8 +52,8 @@ The machine image provides these, and `.ci/run` fails if one is missing:
 make ci
 ```
 
-This runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with `signoff run --early` and the floorplan and scan check on the placed database, the four-state X check and the prefetch check, the first three side by side. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. On a clean checkout with an empty HOME it took 24 minutes on an otherwise idle machine (`ci: 6 passed, 0 failed`), against an aim of 20. Synthesis and placement alone take about 22 minutes of it, and the other steps run beside them.
+This applies functional ECO 1 to a copy of the RTL (`make fix-rtl`) and runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage` on it, the flow through global placement with `signoff run --early` and the floorplan and scan check on the placed database, the four-state X check, the prefetch check and the counter limits (`make counters`), all side by side. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. Before the counter limits joined it, it took 24 minutes on a clean checkout with an empty HOME (`ci: 6 passed, 0 failed`), against an aim of 20. Synthesis and placement alone take about 22 minutes of it, and the other steps run beside them.
 
 ## Building
 
-`make` rebuilds both revisions from the committed files into `build/`: revision A from synthesis through routing, GDS and its hold ECO stage (`flow/eco.tcl`), then revision B's round (`eco/revb_round_1.tcl`) on A's final database and its GDS. A stage reruns only when the content of its inputs changes. Revision A takes about 2 h 20 min on 8 threads, with a peak of 23 GB in detailed routing, and revision B about 10 minutes more. `make signoff` runs the whole sign-off command on both revisions (`signoff/iqme.toml`, `signoff/iqme_b.toml`) and the project's own checks on both databases (four-state simulation, scan shift through every chain, clock skew and insertion delay, SLVT share, floorplan), and passes only when both give `SIGNOFF PASS`. `make handoff` writes the views of each revision for chip integration into `build/handoff/A` and `build/handoff/B` (`doc/integration.rst`).
+`make` rebuilds both released databases from the committed files into `build/`: revision A from synthesis through routing, GDS and its hold ECO stage (`flow/eco.tcl`), then revision B's round 1 (`eco/revb_round_1.tcl`) on A's final database. It then applies functional ECO 1 to both (`eco/cross_width.tcl`, `eco/route_nets.py`, `eco/cross_width_finish.tcl`), as `fix_a` for revision A and as round 2 of revision B, and synthesizes the patched RTL (`make fix-synth`), against which sign-off proves both. A stage reruns only when the content of its inputs changes. Revision A takes about 2 h 20 min on 8 threads, with a peak of 23 GB in detailed routing, revision B's round 1 about 10 minutes more, and the functional ECO about 35 minutes for each revision. `make signoff` runs the whole sign-off command on both revisions as delivered (`signoff/iqme.toml`, `signoff/iqme_b.toml` for the last round) and the project's own checks on both databases (four-state simulation, scan shift through every chain, clock skew and insertion delay, SLVT share, floorplan), and passes only when both give `SIGNOFF PASS`. `make handoff` writes the views of each revision for chip integration into `build/handoff/A` and `build/handoff/B`, and checks the timing models against the flat databases (`doc/integration.rst`). Never run two `make` commands in one checkout at once: their stage stamps race, and one of them may rebuild from synthesis.
