@@ -198,10 +198,48 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# The patch is mapped with the smallest cells, so its nets of high fanout
+# break the slew and load limits. Those nets get buffers and larger drivers
+# here, with every older cell and net held, and the new cells are legalized
+# again.
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] && ![string match eco_* [$net getName]]} {
+    dict set nets_before [$net getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $nets_before [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+repair_design
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added with repair"
 
 # Nets of new or moved cells lose their wires and are routed again
 set touched [dict create]

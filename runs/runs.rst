@@ -126,3 +126,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 0
      - 6,835
      - 52,155
+   * - r12 functional ECO 1 on revision A's database and as revision B's round 2, first sign-off of B stopped (flow's timer, B at 0.943 ns)
+     - 39b7bc6
+     - ECO routed, sign-off partial
+     - +5.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - -
+     - 52,155 and 192 patch cells

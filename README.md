@@ -4,30 +4,33 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
-**Status: release 1.0.1 in progress.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases: the RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, and the netlist change is 192 cells placed in free sites with only their nets and 18 neighbouring nets routed again (run r12). Both patched databases were signed off from this working tree, not yet from a clean checkout, so release 1.0.1 is not tagged. Figures name their run in `runs/runs.rst`.
+**Status: release 1.0.1 not done, revisions as patched not yet signed off.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (run r12). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 192 cells placed in free sites, with only their nets and 18 neighbouring nets routed again and 0 router markers. A first sign-off run of revision B's round 2 proved the patched netlist equivalent and met timing and the frozen table, but failed the slew and load limits on the patch's own nets and lost two M2 segments on the way to GDS. Both are fixed in the ECO scripts, and those fixes have not yet been through sign-off. `signoff/pending` lists the misses.
 
-**RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds both released databases. Functional ECO 1 is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and both revisions as delivered implement that copy. Revision B's round 1 changes no RTL.
+**RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds both released databases. Functional ECO 1 is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and both revisions as patched implement that copy. Revision B's round 1 changes no RTL.
+
+The table gives release 1.0's sign-off figures (runs r10 and r11 of commit 8858849, a clean-checkout `make signoff`), which were taken on the frozen RTL with the fault above. The patched databases have no complete sign-off yet.
 
 | Target (the specification's) | Revision A | Revision B | Run | State |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B) | SETUP_A at 0.980 ns | SETUP_B at 0.943 ns | r12 | STATE_SETUP |
-| Hold at SS and FF | HOLD_A | HOLD_B | r12 | STATE_HOLD |
-| ECO rounds touch at most 5% of revision A's 52,155 instances | functional ECO: TOUCH_A | TOUCH_B in two rounds | r12 | met |
-| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | r12 | STATE_MODES |
-| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | CLOCK_A (own script) | CLOCK_B (own script) | r12 | met |
-| SLVT at most 28% of cells | SLVT_A (own script) | SLVT_B (own script) | r12 | met |
-| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | r12 | met |
-| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | routed wires and pins checked | r12 | met |
-| Static IR drop at most 3% per rail | IR_A | IR_B | r12 | STATE_IR |
-| Power on `test=workload` (estimate) | POWER_A | POWER_B | r12 | reported |
+| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B) | +24.4 ps setup at 0.980 ns | +5.0 ps setup at 0.943 ns | r10, r11 | met |
+| Hold at SS and FF | +25.9 ps SS, +5.4 ps FF | +25.9 ps SS, +5.4 ps FF | r10, r11 | met |
+| ECO rounds touch at most 5% of revision A's 52,155 instances | | 44 cells (0.08%) in one round | r11 | met |
+| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | r10, r11 | met |
+| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 43.8 ps, 315.7 ps (own script) | 43.8 ps, 315.7 ps (own script) | r10, r11 | met |
+| SLVT at most 28% of cells | 0.1% (own script) | 0.2% (own script) | r10, r11 | met |
+| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | r10, r11 | met |
+| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | same wires | r10, r11 | met |
+| Static IR drop at most 3% per rail | 0.80% VDD, 0.85% VSS | 0.81% VDD, 0.86% VSS | r10, r11 | met |
+| Power on `test=workload` (estimate) | 72.9 mW | 74.1 mW | r10, r11 | reported |
 | Fill at most 32 cycles over 2,048 / LANES per chirp | 9.3 cycles (LANES = 3) | same RTL | bench `test=workload` | met |
-| About 47,000 placed cells (ceiling 94,000) | 47,907 without buffers and ties, 52,155 in all before the ECO | same cells | r07 | met |
+| About 47,000 placed cells (ceiling 94,000) | 47,907 without buffers and ties, 52,155 in all | same cells | r07 | met |
 
-Figures are sign-off's unless marked, from run r12 of commit COMMIT in the working tree. The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. Its DRC deck ran on a draw of the die's 437 windows, so the other windows were not checked. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
+The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved release 1.0's final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them, so the other 349 windows were not checked. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
 
 Open for release 1.0.1:
 
-- A clean-checkout `make signoff` of both revisions and `signoff run --release` on both, recorded in `runs/`, then the tag `v1.0.1`. The route of the functional ECO releases neighbouring nets by its own markers, so the clean rebuild must show the same 18 nets and 0 markers.
+- A whole sign-off of both patched revisions with every project check, then a clean-checkout `make signoff` and `signoff run --release` on both, recorded in `runs/`, and the tag `v1.0.1`.
+- The hand-off views and the timing-model check on the patched databases. The derated models and their check ran on release 1.0's databases (`doc/integration.rst`).
 - `.ci/run` has not yet run on this change set.
 
 ## Documents
