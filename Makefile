@@ -141,7 +141,7 @@ $(FIX)/cross_width_fix.json: eco/cross_width_fix.sv eco/cross_width_fix.ys
 	for group in SIMPLE AO OA INVBUF; do zcat $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_LVT_SS_nldm_2*.lib.gz > $(FIX)/$$group.lib; done
 	yosys -q -l $(FIX)/map.log eco/cross_width_fix.ys
 
-FIX_INPUTS := flow/config.mk eco/cross_width.tcl eco/route_nets.py eco/cross_width_finish.tcl eco/apply_swaps.tcl eco/cross_width_fix.sv eco/cross_width_fix.ys constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
+FIX_INPUTS := flow/config.mk eco/cross_width.tcl eco/route_nets.py eco/check_routes.py eco/cross_width_finish.tcl eco/apply_swaps.tcl eco/cross_width_fix.sv eco/cross_width_fix.ys constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
 $(eval $(call stamp,fix_synth,$(FIX_FILES) $(SDC) flow/config.mk flow/synth_keep.tcl,$(FIX_RTL)/design.json,$(SYNTH_SETTINGS)))
 $(eval $(call stamp,fix_a,$(FIX_INPUTS) constraints/iqme_flow.sdc,$(STAMPS)/eco,$(ORFS_SETTINGS)))
 $(eval $(call stamp,revb_2,$(FIX_INPUTS) constraints/iqme_b_flow.sdc,$(STAMPS)/revb_1,$(ORFS_SETTINGS)))
@@ -160,13 +160,21 @@ $(WORK)/results/asap7/iqme/$(1)/6_final.gds: $(STAMPS)/$(1) | $(2)/6_final.gds $
 	grep -q '^eco: placed' $(WORK)/logs/asap7/iqme/$(1)/6_0_fix.log
 	mkdir -p $(WORK)/reports/asap7/iqme/$(1)
 	rm -f $(WORK)/results/asap7/iqme/$(1)/6_0_fix_released.txt
-	cd $(WORK)/results/asap7/iqme/$(1) && for attempt in 1 2 3 4; do \
+	cd $(WORK)/results/asap7/iqme/$(1) && for attempt in 1 2 3 4 5 6 7 8; do \
 		openroad -python -exit $(CURDIR)/eco/route_nets.py 6_0_fix_place.odb 6_0_fix_nets.txt 6_0_fix_released.txt \
 			6_0_fix_route.odb $(WORK)/reports/asap7/iqme/$(1)/6_0_fix_drc.rpt $(NUM_CORES) \
 			> $(WORK)/logs/asap7/iqme/$(1)/6_0_route_$$$$attempt.log 2>&1; \
-		status=$$$$?; [ $$$$status -eq 3 ] || break; \
+		status=$$$$?; \
+		if [ $$$$status -eq 0 ]; then \
+			openroad -python -exit $(CURDIR)/eco/check_routes.py 6_0_fix_route.odb 6_0_fix_nets.txt 6_0_fix_released.txt \
+				$(WORK)/reports/asap7/iqme/$(1)/6_0_fix_check_$$$$attempt.rpt $(NUM_CORES) \
+				>> $(WORK)/logs/asap7/iqme/$(1)/6_0_route_$$$$attempt.log 2>&1; \
+			status=$$$$?; \
+		fi; \
+		[ $$$$status -eq 3 ] || break; \
 	done; [ $$$$status -eq 0 ]
 	grep -q '^route_nets: .* wrote' $(WORK)/logs/asap7/iqme/$(1)/6_0_route_*.log
+	grep -q '^check_routes: nothing to release' $(WORK)/logs/asap7/iqme/$(1)/6_0_route_*.log
 	IQME_FIX_SDC=$(CURDIR)/$(3) \
 		$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/eco/cross_width_finish.tcl RUN_LOG_NAME_STEM=6_0_finish run
 	grep -q '^eco: after the repair' $(WORK)/logs/asap7/iqme/$(1)/6_0_finish.log
