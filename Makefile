@@ -159,15 +159,15 @@ $(WORK)/results/asap7/iqme/$(1)/6_final.gds: $(STAMPS)/$(1) | $(2)/6_final.gds $
 		$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/eco/cross_width.tcl RUN_LOG_NAME_STEM=6_0_fix run
 	grep -q '^eco: placed' $(WORK)/logs/asap7/iqme/$(1)/6_0_fix.log
 	mkdir -p $(WORK)/reports/asap7/iqme/$(1)
-	rm -f $(WORK)/results/asap7/iqme/$(1)/6_0_fix_released.txt
-	cd $(WORK)/results/asap7/iqme/$(1) && for attempt in 1 2 3 4 5 6 7 8; do \
+	rm -f $(WORK)/results/asap7/iqme/$(1)/6_0_fix_released.txt $(WORK)/results/asap7/iqme/$(1)/6_0_fix_blocks.txt
+	cd $(WORK)/results/asap7/iqme/$(1) && for attempt in $$$$(seq 20); do \
 		openroad -python -exit $(CURDIR)/eco/route_nets.py 6_0_fix_place.odb 6_0_fix_nets.txt 6_0_fix_released.txt \
-			6_0_fix_route.odb $(WORK)/reports/asap7/iqme/$(1)/6_0_fix_drc.rpt $(NUM_CORES) \
+			6_0_fix_blocks.txt 6_0_fix_route.odb $(WORK)/reports/asap7/iqme/$(1)/6_0_fix_drc.rpt $(NUM_CORES) \
 			> $(WORK)/logs/asap7/iqme/$(1)/6_0_route_$$$$attempt.log 2>&1; \
 		status=$$$$?; \
 		if [ $$$$status -eq 0 ]; then \
 			openroad -python -exit $(CURDIR)/eco/check_routes.py 6_0_fix_route.odb 6_0_fix_nets.txt 6_0_fix_released.txt \
-				$(WORK)/reports/asap7/iqme/$(1)/6_0_fix_check_$$$$attempt.rpt $(NUM_CORES) \
+				6_0_fix_blocks.txt $(WORK)/reports/asap7/iqme/$(1)/6_0_fix_check_$$$$attempt.rpt $(NUM_CORES) \
 				>> $(WORK)/logs/asap7/iqme/$(1)/6_0_route_$$$$attempt.log 2>&1; \
 			status=$$$$?; \
 		fi; \

@@ -6,16 +6,21 @@
 # finished database had 39 corner-spacing and keep-out markers between the
 # routed nets and held ones. This runs the router's checker on the database
 # with every wire back in its own net, over the routed nets' area. Where a
-# marker has a routed net on one side, the held nets on the other side go
-# into RELEASED.txt and the script exits with 3, so that route_nets.py routes
-# them too from a fresh start. Markers between two held nets were there
-# before the ECO and are only counted. A marker that no release can clear (a
+# marker has a routed net on one side and a held net on the other, its box
+# goes into BLOCKS.txt and the script exits with 3, so that route_nets.py
+# routes again from a fresh start with an obstruction there. Releasing the
+# held net instead, to be routed again, did not converge: each release made
+# new markers against other held nets (47, 44, 29, 17, 19 and 22 markers in
+# eight runs). Should a marker come back at a box that was obstructed
+# before (route_nets.py drops an obstruction that a routed pin needs), its
+# held nets are released. Markers between two held nets were
+# there before the ECO and are only counted. A marker that no release can clear (a
 # routed net alone, or against another routed net, a pin or an obstruction)
 # is listed and left to sign-off's routing check: on functional ECO 1 the
 # checker gave two such markers, each a routed net alone, where sign-off's
 # check of the same database found none.
 #
-# openroad -python eco/check_routes.py ROUTE.odb NETS.txt RELEASED.txt DRC_REPORT THREADS
+# openroad -python eco/check_routes.py ROUTE.odb NETS.txt RELEASED.txt BLOCKS.txt DRC_REPORT THREADS
 
 import os
 import re
@@ -24,7 +29,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
-source, names, released_names, report, threads = sys.argv[1:6]
+source, names, released_names, blocks_name, report, threads = sys.argv[1:7]
 margin_um = 2.0
 
 tech = Tech()
@@ -75,7 +80,11 @@ entries = re.findall(r"violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \((
 if len(entries) != text.count("violation type:"):
     sys.exit(f"check_routes: cannot read every marker in {report}")
 
+blocked = set()
+if os.path.exists(blocks_name):
+    blocked = set(line.strip().removeprefix("dropped ") for line in open(blocks_name) if line.strip())
 release = set()
+blocks = []
 before = 0
 stuck = []
 for kind, sources, mx1, my1, mx2, my2, layer in entries:
@@ -91,7 +100,13 @@ for kind, sources, mx1, my1, mx2, my2, layer in entries:
                 and net.getSigType() not in ("POWER", "GROUND")):
             held.add(name)
     if held and len(nets) == len(items):
-        release |= held
+        bx1, by1, bx2, by2 = (round(float(value) * units) for value in (mx1, my1, mx2, my2))
+        bx2, by2 = max(bx2, bx1 + 1), max(by2, by1 + 1)
+        block_line = f"{layer} {bx1} {by1} {bx2} {by2}"
+        if block_line in blocked:
+            release |= held
+        elif block_line not in blocks:
+            blocks.append(block_line)
     else:
         stuck.append(f"{kind} on {layer} at {mx1} {my1}: {sources.strip()}")
 
@@ -104,6 +119,13 @@ if release:
     with open(released_names, "a") as names_file:
         for name in sorted(release):
             names_file.write(name + "\n")
-    print(f"check_routes: release {len(release)} held nets and route again: {' '.join(sorted(release))}")
+    print(f"check_routes: release {len(release)} held nets: {' '.join(sorted(release))}")
+if blocks:
+    with open(blocks_name, "a") as blocks_file:
+        for line in blocks:
+            blocks_file.write(line + "\n")
+    print(f"check_routes: {len(blocks)} obstructions at markers against held nets")
+if release or blocks:
+    print("check_routes: route again")
     sys.exit(3)
 print(f"check_routes: nothing to release, {len(stuck)} markers left to sign-off, {source} stands")

@@ -16,7 +16,13 @@
 # router in one session routed the nets of the first call again and left
 # many more markers.
 #
-# openroad -python eco/route_nets.py IN.odb NETS.txt RELEASED.txt OUT.odb DRC_REPORT THREADS
+# The router checks corner spacing and end-of-line keep-out against the held
+# wires incompletely, so eco/check_routes.py reads the finished database and
+# writes each such marker's box to BLOCKS.txt. Here each box becomes a routing
+# obstruction for the run, which keeps the routed wire away from that spot,
+# and the obstructions go before the database is written.
+#
+# openroad -python eco/route_nets.py IN.odb NETS.txt RELEASED.txt BLOCKS.txt OUT.odb DRC_REPORT THREADS
 
 import os
 import re
@@ -25,7 +31,7 @@ import sys
 import odb
 from openroad import Design, Tech
 
-source, names, released_names, target, report, threads = sys.argv[1:7]
+source, names, released_names, blocks_name, target, report, threads = sys.argv[1:8]
 passes = 12
 bucket = 5000
 
@@ -120,7 +126,18 @@ for name in touched:
         if layer == "M1":
             guide.setIsConnectedToTerm(True)
     local += 1
-print(f"route_nets: {len(held)} nets held, {shape_count} shapes, {len(touched)} nets to route, {len(released)} of them released, {local} local")
+# Obstructions at the markers of earlier runs that the router did not see
+obstructions = []
+if os.path.exists(blocks_name):
+    for line in open(blocks_name):
+        if not line.strip() or line.startswith("dropped "):
+            continue
+        layer_name, *box = line.split()
+        layer = tech_db.findLayer(layer_name)
+        if layer is None or len(box) != 4:
+            sys.exit(f"route_nets: cannot read '{line.strip()}' in {blocks_name}")
+        obstructions.append(odb.dbObstruction_create(block, layer, *(int(value) for value in box)))
+print(f"route_nets: {len(held)} nets held, {shape_count} shapes, {len(touched)} nets to route, {len(released)} of them released, {local} local, {len(obstructions)} obstructions")
 
 
 def markers():
@@ -145,28 +162,52 @@ design.evalTclString(f"detailed_route -output_drc {report} -verbose 1 -droute_en
 found = markers()
 print(f"route_nets: {len(found)} markers, {len(touched)} nets routed")
 
-# Held nets with a shape at a marker against held wires
+# Held nets with a shape at a marker against held wires. A marker against
+# one of the obstructions means that a routed pin needs that spot: the
+# obstruction goes, and the held nets beside it are routed again instead.
 margin = round(0.05 * units)
 blocking = set()
+dropped = set()
 for against_held, layer, (x1, y1, x2, y2) in found:
     if not against_held:
         continue
+    for index, obstruction in enumerate(obstructions):
+        box = obstruction.getBBox()
+        if (box.getTechLayer().getName() == layer and box.xMin() <= x2 + margin and box.xMax() >= x1 - margin
+                and box.yMin() <= y2 + margin and box.yMax() >= y1 - margin):
+            dropped.add(index)
+            x1, y1 = min(x1, box.xMin()), min(y1, box.yMin())
+            x2, y2 = max(x2, box.xMax()), max(y2, box.yMax())
     for bx in range((x1 - margin) // bucket, (x2 + margin) // bucket + 1):
         for by in range((y1 - margin) // bucket, (y2 + margin) // bucket + 1):
             for name, shape_layer, sx1, sy1, sx2, sy2 in places.get((bx, by), []):
                 if (shape_layer == layer and sx1 <= x2 + margin and sx2 >= x1 - margin
                         and sy1 <= y2 + margin and sy2 >= y1 - margin):
                     blocking.add(name)
+if dropped:
+    lines = [line for line in open(blocks_name) if line.strip()]
+    index = 0
+    with open(blocks_name, "w") as blocks_file:
+        for line in lines:
+            if not line.startswith("dropped "):
+                if index in dropped:
+                    line = "dropped " + line
+                index += 1
+            blocks_file.write(line)
+    print(f"route_nets: {len(dropped)} obstructions in the way of routed pins dropped")
 if found:
-    if not blocking:
+    if not blocking and not dropped:
         sys.exit(f"route_nets: {len(found)} markers left and no held net to release, see {report}")
     with open(released_names, "a") as names_file:
         for name in sorted(blocking):
             names_file.write(name + "\n")
-    print(f"route_nets: release {len(blocking)} held nets and run again: {' '.join(sorted(blocking))}")
+    if blocking:
+        print(f"route_nets: release {len(blocking)} held nets and run again: {' '.join(sorted(blocking))}")
     sys.exit(3)
 
-# Wires and pins back, special nets gone
+# Wires and pins back, special nets and obstructions gone
+for obstruction in obstructions:
+    odb.dbObstruction_destroy(obstruction)
 for net, wire, guides, twin, iterms in held.values():
     if twin is not None:
         odb.dbNet_destroy(twin)
