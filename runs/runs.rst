@@ -136,3 +136,23 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 0
      - -
      - 52,155 and 192 patch cells
+   * - r13 release 1.0 (tag v1.0) rebuilt from a clean checkout, whole sign-off and the release bars of both revisions
+     - f46e437
+     - sign-off, PASS
+     - +24.4 / +5.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,835
+     - 52,155
+   * - r14 clean checkout with functional ECO 1 on both revisions, whole sign-off of both (sign-off's figures, A / B); routing and DRC failed in the patch's area
+     - 0da6f22
+     - sign-off, FAIL (routing, drc)
+     - +5.6 / +5.2
+     - 0
+     - +5.4
+     - 0
+     - 39 markers
+     - 6,856
+     - 52,349

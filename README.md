@@ -4,11 +4,11 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
-**Status: release 1.0.1 not done, revisions as patched not yet signed off.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (run r12). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 192 cells placed in free sites, with only their nets and 18 neighbouring nets routed again and 0 router markers. A first sign-off run of revision B's round 2 proved the patched netlist equivalent and met timing and the frozen table, but failed the slew and load limits on the patch's own nets and lost two M2 segments on the way to GDS. Both are fixed in the ECO scripts, and those fixes have not yet been through sign-off. `signoff/pending` lists the misses.
+**Status: release 1.0.1 not done, revisions as patched not yet signed off.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (runs r12 and r14). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 194 cells placed in free sites, with only their nets and some neighbouring nets routed again. A clean-checkout `make signoff` of commit 0da6f22 (run r14) passed 25 of sign-off's checks on each patched revision, among them equivalence with the patched RTL, timing at every corner, the frozen table, the bench and every electrical limit, and all of the project's checks and the timing-model check. It failed routing and the DRC deck at 39 places in the patch's area, where a routed wire end stands too close to a held one, which the router had not reported. The route stage now finds those places with the router's checker and routes again around them; that stage and a new sign-off were running when this was written. `signoff/pending` lists both misses.
 
 **RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds both released databases. Functional ECO 1 is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and both revisions as patched implement that copy. Revision B's round 1 changes no RTL.
 
-The table gives release 1.0's sign-off figures (runs r10 and r11 of commit 8858849, a clean-checkout `make signoff`), which were taken on the frozen RTL with the fault above. The patched databases have no complete sign-off yet.
+The table gives release 1.0's sign-off figures (runs r10 and r11 of commit 8858849, a clean-checkout `make signoff`, repeated from tag `v1.0` in run r13), which were taken on the frozen RTL with the fault above. The patched databases have no passing sign-off yet. On those of run r14, sign-off read +5.6 ps setup for revision A, +5.2 ps for revision B and +5.4 ps hold for both, 72.9 and 74.1 mW, a clock tree of 315.9 ps insertion and 44.0 ps skew, and 273 cells touched by revision B's two rounds (0.52% of revision A's instances).
 
 | Target (the specification's) | Revision A | Revision B | Run | State |
 |---|---|---|---|---|
@@ -29,9 +29,8 @@ The SRAMs have typical timing views only, so paths through them, their power and
 
 Open for release 1.0.1:
 
-- A whole sign-off of both patched revisions with every project check, then a clean-checkout `make signoff` and `signoff run --release` on both, recorded in `runs/`, and the tag `v1.0.1`.
-- The hand-off views and the timing-model check on the patched databases. The derated models and their check ran on release 1.0's databases (`doc/integration.rst`).
-- `.ci/run` has not yet run on this change set.
+- Routing and DRC of both patched revisions (review item D6), then a clean-checkout `make signoff` of both with every project check, `signoff run --release` on both, recorded in `runs/`, and the tag `v1.0.1`.
+- The hand-off views and the timing-model check on the databases of that run. They passed on run r14's databases (`doc/integration.rst`).
 
 ## Documents
 
@@ -55,8 +54,8 @@ The machine image provides these, and `.ci/run` fails if one is missing:
 make ci
 ```
 
-This applies functional ECO 1 to a copy of the RTL (`make fix-rtl`) and runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage` on it, the flow through global placement with `signoff run --early` and the floorplan and scan check on the placed database, the four-state X check, the prefetch check and the counter limits (`make counters`), all side by side. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. Before the counter limits joined it, it took 24 minutes on a clean checkout with an empty HOME (`ci: 6 passed, 0 failed`), against an aim of 20. Synthesis and placement alone take about 22 minutes of it, and the other steps run beside them.
+This applies functional ECO 1 to a copy of the RTL (`make fix-rtl`) and runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage` on it, the flow through global placement with `signoff run --early` and the floorplan and scan check on the placed database, the four-state X check, the prefetch check and the counter limits (`make counters`), all side by side. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. `.ci/run` on a clean checkout of commit 0da6f22 with an empty HOME gave `ci: 7 passed, 0 failed in 648 s` (11 minutes, with a build running beside it), against an aim of 20 minutes.
 
 ## Building
 
-`make` rebuilds both released databases from the committed files into `build/`: revision A from synthesis through routing, GDS and its hold ECO stage (`flow/eco.tcl`), then revision B's round 1 (`eco/revb_round_1.tcl`) on A's final database. It then applies functional ECO 1 to both (`eco/cross_width.tcl`, `eco/route_nets.py`, `eco/cross_width_finish.tcl`), as `fix_a` for revision A and as round 2 of revision B, and synthesizes the patched RTL (`make fix-synth`), against which sign-off proves both. A stage reruns only when the content of its inputs changes. Revision A takes about 2 h 20 min on 8 threads, with a peak of 23 GB in detailed routing, revision B's round 1 about 10 minutes more, and the functional ECO about 35 minutes for each revision. `make signoff` runs the whole sign-off command on both revisions as delivered (`signoff/iqme.toml`, `signoff/iqme_b.toml` for the last round) and the project's own checks on both databases (four-state simulation, scan shift through every chain, clock skew and insertion delay, SLVT share, floorplan), and passes only when both give `SIGNOFF PASS`. `make handoff` writes the views of each revision for chip integration into `build/handoff/A` and `build/handoff/B`, and checks the timing models against the flat databases (`doc/integration.rst`). Never run two `make` commands in one checkout at once: their stage stamps race, and one of them may rebuild from synthesis.
+`make` rebuilds both released databases from the committed files into `build/`: revision A from synthesis through routing, GDS and its hold ECO stage (`flow/eco.tcl`), then revision B's round 1 (`eco/revb_round_1.tcl`) on A's final database. It then applies functional ECO 1 to both (`eco/cross_width.tcl`, `eco/route_nets.py` with `eco/check_routes.py`, `eco/cross_width_finish.tcl`), as `fix_a` for revision A and as round 2 of revision B, and synthesizes the patched RTL (`make fix-synth`), against which sign-off proves both. A stage reruns only when the content of its inputs changes. Revision A takes about 2 h 20 min on 8 threads, with a peak of 23 GB in detailed routing, revision B's round 1 about 10 minutes more, and the functional ECO about 35 minutes for each revision on the machine of run r12. On the machine of run r14, both revisions and the functional ECO took 1 h 33 min. `make signoff` runs the whole sign-off command on both revisions as delivered (`signoff/iqme.toml`, `signoff/iqme_b.toml` for the last round) and the project's own checks on both databases (four-state simulation, scan shift through every chain, clock skew and insertion delay, SLVT share, floorplan), and passes only when both give `SIGNOFF PASS`. `make handoff` writes the views of each revision for chip integration into `build/handoff/A` and `build/handoff/B`, and checks the timing models against the flat databases (`doc/integration.rst`). Never run two `make` commands in one checkout at once: their stage stamps race, and one of them may rebuild from synthesis.
