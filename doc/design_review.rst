@@ -133,7 +133,7 @@ A reading of release 1.0 (README, verification page, integration notes, hand-off
      - No bench run went past 24 chirps, while the 40-bit sums are sized for 1,024 full-scale chirps. A frame of 1,024 chirps at the rounding limits showed that the imaginary cross part wraps where all four rounded values of a pair are -2048: a*d + b*c = +2^23 read as -2^23 in the lane's 24 bits, and a subband of eight such pairs, +2^26, read as -2^26 in the 27-bit subband sum. Every tap of the frame was wrong. The first review had checked the 40-bit sums but not the narrower sums in front of them.
      - high
      - Functional ECO 1 (``eco/cross_width.patch``). Neither value occurs on the negative side, so the accumulator reads the most negative code as the positive limit, which adds no register. The specification states the ranges. The netlist change is applied by ``eco/cross_width.tcl`` to both revisions' routed databases.
-     - ``test=limits,seed=5,full_frame``: fails on the frozen RTL (first error at clk cycle 1,230,236) and passes on the patched RTL. Sign-off proved both patched netlists equivalent to the patched RTL and passed timing, the frozen table, the bench, slew and load on both (run r14). Routing and DRC are still open on both (D6)
+     - ``test=limits,seed=5,full_frame``: fails on the frozen RTL (first error at clk cycle 1,230,236) and passes on the patched RTL. Sign-off proved both patched netlists equivalent to the patched RTL and passed timing, the frozen table, the bench, slew and load on both (run r14). Routing and DRC failed there and passed after the fix of D6 (run r15: ``SIGNOFF PASS`` on both)
    * - D2
      - The specification gives the outcome of a strobe in the cycle of the last tap transfer, but the bench kept strobes away from that cycle.
      - low
@@ -148,14 +148,14 @@ A reading of release 1.0 (README, verification page, integration notes, hand-off
      - The hand-off Liberty models carried no on-chip-variation derate, so the SoC would time the tap outputs and ``irq`` up to 25 ps optimistically at SS and input hold up to 13 ps optimistically at FF.
      - medium
      - The models are written from delays that carry sign-off's derates (late on max arcs, early on min arcs, 10% on the SRAMs), with an early companion model for min clock-to-output.
-     - ``make check-models`` on release 1.0's databases: every port's worst setup and hold slack through the model against the flat database, both revisions, both corners, both modes, 10 ps tolerance, largest difference 8.2 ps. A model written without derates fails it by 58.8 ps. On the patched databases of run r14 (0da6f22) it passed on both revisions with a largest difference of 8.18 ps
+     - ``make check-models`` on release 1.0's databases: every port's worst setup and hold slack through the model against the flat database, both revisions, both corners, both modes, 10 ps tolerance, largest difference 8.2 ps. A model written without derates fails it by 58.8 ps. On the patched databases it passed on both revisions with a largest difference of 8.18 ps (run r14) and 8.19 ps (run r15)
    * - D5
      - A second round of revision B would have overwritten the first round's sign-off record, and the round table wrote 0 cells added, removed and moved without measuring them.
      - low
      - Each round signs off as ``iqme_b-ROUND``. The round table compares each database with the one before it, instance by instance and net by net, and fails when one can't be read.
-     - ``scripts/eco_rounds.sh`` on round 1: 44 resized, 0 added, removed or moved, 0 nets rerouted. A probe database with one buffer added and one cell moved read 1 and 1. On the patched databases of run r14 (0da6f22): round 2 of revision B 35 resized, 194 added, 0 removed or moved, 166 nets routed again, and sign-off's ``[frozen]`` figure for it 273 touched cells
+     - ``scripts/eco_rounds.sh`` on round 1: 44 resized, 0 added, removed or moved, 0 nets rerouted. A probe database with one buffer added and one cell moved read 1 and 1. On the patched databases of run r15: round 2 of revision B 38 resized, 194 added, 0 removed or moved, 174 nets routed again, and sign-off's ``[frozen]`` figure for both rounds 276 touched cells
    * - D6
      - Functional ECO 1 routes its nets with every other wire held as the shape of a special net. The router then checks corner-to-corner spacing and end-of-line keep-out against those shapes incompletely: it reported 0 markers, while sign-off's routing check and DRC deck found 39 places on M2 and M3 where a routed wire end stands too close to a held one (run r14).
      - high
      - ``eco/check_routes.py`` runs the router's own checker on the finished database with every wire back in its net, and each marker between a routed and a held net becomes an obstruction for a fresh router run (``eco/route_nets.py``). Releasing the held nets instead did not converge.
-     - The checker found all 39 of sign-off's places on the 0da6f22 database. The stage with obstructions is running at commit aec0508 and is not yet signed off; ``signoff/pending`` lists routing and DRC
+     - The checker found all 39 of sign-off's places on the 0da6f22 database. With obstructions the stage converged in nine router runs on both revisions, and sign-off's routing check and DRC deck passed on both (run r15, commit aec0508)

@@ -4,33 +4,32 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
-**Status: release 1.0.1 not done, revisions as patched not yet signed off.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (runs r12 and r14). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 194 cells placed in free sites, with only their nets and some neighbouring nets routed again. A clean-checkout `make signoff` of commit 0da6f22 (run r14) passed 25 of sign-off's checks on each patched revision, among them equivalence with the patched RTL, timing at every corner, the frozen table, the bench and every electrical limit, and all of the project's checks and the timing-model check. It failed routing and the DRC deck at 39 places in the patch's area, where a routed wire end stands too close to a held one, which the router had not reported. The route stage now finds those places with the router's checker and routes again around them; that stage and a new sign-off were running when this was written. `signoff/pending` lists both misses.
+**Status: both patched revisions signed off (`SIGNOFF PASS`, run r15); release 1.0.1 not done.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (runs r12, r14, r15). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 194 cells placed in free sites, with only their nets and 27 neighbouring nets routed again. A clean-checkout `make signoff` of commit 0da6f22 (run r14) failed routing and DRC at 39 places in the patch's area, which the router had not reported. The route stage now finds them with the router's checker and routes around them, and on that checkout, brought to commit aec0508 so that only the route stage and what follows reran, both revisions gave `SIGNOFF PASS` with every project check and the timing-model check passing (run r15). The clean-checkout run of the commit to be tagged and `signoff run --release` are still to do.
 
 **RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds both released databases. Functional ECO 1 is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and both revisions as patched implement that copy. Revision B's round 1 changes no RTL.
 
-The table gives release 1.0's sign-off figures (runs r10 and r11 of commit 8858849, a clean-checkout `make signoff`, repeated from tag `v1.0` in run r13), which were taken on the frozen RTL with the fault above. The patched databases have no passing sign-off yet. On those of run r14, sign-off read +5.6 ps setup for revision A, +5.2 ps for revision B and +5.4 ps hold for both, 72.9 and 74.1 mW, a clock tree of 315.9 ps insertion and 44.0 ps skew, and 273 cells touched by revision B's two rounds (0.52% of revision A's instances).
+The table gives the sign-off figures of both revisions as delivered, with functional ECO 1 (run r15, commit aec0508, on the checkout of run r14). Release 1.0's figures on the frozen RTL (runs r10, r11 and r13) were +24.4 ps setup for A and +5.0 ps for B, with the same hold, clock tree and outline.
 
 | Target (the specification's) | Revision A | Revision B | Run | State |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B) | +24.4 ps setup at 0.980 ns | +5.0 ps setup at 0.943 ns | r10, r11 | met |
-| Hold at SS and FF | +25.9 ps SS, +5.4 ps FF | +25.9 ps SS, +5.4 ps FF | r10, r11 | met |
-| ECO rounds touch at most 5% of revision A's 52,155 instances | | 44 cells (0.08%) in one round | r11 | met |
-| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | r10, r11 | met |
-| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 43.8 ps, 315.7 ps (own script) | 43.8 ps, 315.7 ps (own script) | r10, r11 | met |
-| SLVT at most 28% of cells | 0.1% (own script) | 0.2% (own script) | r10, r11 | met |
-| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | r10, r11 | met |
-| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | same wires | r10, r11 | met |
-| Static IR drop at most 3% per rail | 0.80% VDD, 0.85% VSS | 0.81% VDD, 0.86% VSS | r10, r11 | met |
-| Power on `test=workload` (estimate) | 72.9 mW | 74.1 mW | r10, r11 | reported |
+| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B) | +5.1 ps setup at 0.980 ns | +5.2 ps setup at 0.943 ns | r15 | met |
+| Hold at SS and FF | +5.4 ps | +5.4 ps | r15 | met |
+| ECO rounds touch at most 5% of revision A's 52,155 instances | | 276 cells (0.53%) in two rounds | r15 | met |
+| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | r15 | met |
+| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 44.0 ps, 315.9 ps (own script) | 44.0 ps, 315.9 ps (own script) | r15 | met |
+| SLVT at most 28% of cells | 0.2% (own script) | 0.2% (own script) | r15 | met |
+| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | r15 | met |
+| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | same wires | r15 | met |
+| Static IR drop at most 3% per rail | 0.80% VDD, 0.85% VSS | 0.81% VDD, 0.86% VSS | r15 | met |
+| Power on `test=workload` (estimate) | 72.9 mW | 74.1 mW | r15 | reported |
 | Fill at most 32 cycles over 2,048 / LANES per chirp | 9.3 cycles (LANES = 3) | same RTL | bench `test=workload` | met |
 | About 47,000 placed cells (ceiling 94,000) | 47,907 without buffers and ties, 52,155 in all | same cells | r07 | met |
 
-The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved release 1.0's final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them, so the other 349 windows were not checked. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
+The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved each final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them, so the other 349 windows were not checked. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
 
 Open for release 1.0.1:
 
-- Routing and DRC of both patched revisions (review item D6), then a clean-checkout `make signoff` of both with every project check, `signoff run --release` on both, recorded in `runs/`, and the tag `v1.0.1`.
-- The hand-off views and the timing-model check on the databases of that run. They passed on run r14's databases (`doc/integration.rst`).
+- A clean-checkout `make signoff` of the commit to be tagged, with the locked limits beside it, `signoff run --release` on both configurations, their record in `runs/`, and the tag `v1.0.1`.
 
 ## Documents
 
