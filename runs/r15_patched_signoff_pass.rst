@@ -64,4 +64,9 @@ In all, 27 held nets were routed again and 57 obstructions stood in the last run
 
 ``lock`` ran beside the locked limits and passed. The project's checks passed on both databases: X check, scan shift through all 16 chains, clock tree 315.9 ps insertion and 44.0 ps skew, SLVT 0.2% of 52,349 cells, floorplan. The hand-off script and the model check, run on the same databases, passed on both revisions (largest difference 8.19 ps, ``ring_out_data[2]`` setup at SS; 4.93 ps at FF), and the round table read round 2 of revision B as 38 resized and 194 added cells and 174 nets routed again.
 
-Not run: a clean-checkout ``make signoff`` of the commit to be tagged, and ``signoff run --release`` on both configurations. Both are needed for release 1.0.1.
+``signoff run --release`` on the same databases and checkout (``-D results=build/flow/results/asap7/iqme/fix_a`` for ``iqme``, ``-D round=2`` for ``iqme_b``, each with its own ``--out``)::
+
+   SIGNOFF PASS iqme: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqme_b-2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run: a clean-checkout ``make signoff`` of the commit to be tagged, which release 1.0.1 needs, with the release bars on its databases.

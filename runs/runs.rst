@@ -156,7 +156,7 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 39 markers
      - 6,856
      - 52,349
-   * - r15 functional ECO 1's route stage with obstructions on the r14 checkout, whole sign-off of both patched revisions (sign-off's figures, A / B)
+   * - r15 functional ECO 1's route stage with obstructions on the r14 checkout, whole sign-off and release bars of both patched revisions (sign-off's figures, A / B)
      - aec0508
      - sign-off, PASS
      - +5.1 / +5.2

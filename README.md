@@ -4,7 +4,7 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
-**Status: both patched revisions signed off (`SIGNOFF PASS`, run r15); release 1.0.1 not done.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (runs r12, r14, r15). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 194 cells placed in free sites, with only their nets and 27 neighbouring nets routed again. A clean-checkout `make signoff` of commit 0da6f22 (run r14) failed routing and DRC at 39 places in the patch's area, which the router had not reported. The route stage now finds them with the router's checker and routes around them, and on that checkout, brought to commit aec0508 so that only the route stage and what follows reran, both revisions gave `SIGNOFF PASS` with every project check and the timing-model check passing (run r15). The clean-checkout run of the commit to be tagged and `signoff run --release` are still to do.
+**Status: both patched revisions signed off (`SIGNOFF PASS`, run r15); release 1.0.1 not done.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (runs r12, r14, r15). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 194 cells placed in free sites, with only their nets and 27 neighbouring nets routed again. A clean-checkout `make signoff` of commit 0da6f22 (run r14) failed routing and DRC at 39 places in the patch's area, which the router had not reported. The route stage now finds them with the router's checker and routes around them, and on that checkout, brought to commit aec0508 so that only the route stage and what follows reran, both revisions gave `SIGNOFF PASS` with every project check and the timing-model check passing (run r15). `signoff run --release` on those databases passed for both (30 passed each). The clean-checkout run of the commit to be tagged is still to do.
 
 **RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds both released databases. Functional ECO 1 is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and both revisions as patched implement that copy. Revision B's round 1 changes no RTL.
 
@@ -29,7 +29,7 @@ The SRAMs have typical timing views only, so paths through them, their power and
 
 Open for release 1.0.1:
 
-- A clean-checkout `make signoff` of the commit to be tagged, with the locked limits beside it, `signoff run --release` on both configurations, their record in `runs/`, and the tag `v1.0.1`.
+- A clean-checkout `make signoff` of the commit to be tagged, with the locked limits beside it, `signoff run --release` on its databases, their record in `runs/`, and the tag `v1.0.1`. Run r15 passed both on an incremental rebuild of the same flow inputs.
 
 ## Documents
 
