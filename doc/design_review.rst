@@ -113,7 +113,7 @@ A reading of revision A's constraints, flow scripts, run records and verificatio
      - CI took 31 minutes against its aim of 20.
      - low
      - The function group, the X check and the prefetch check run beside synthesis and placement.
-     - ``.ci/run`` on a clean checkout with an empty HOME: 24 minutes on an idle machine, 6 steps passed. Synthesis and placement take about 22 of them, so the aim of 20 minutes is still missed by about 4. Shortening them means changing the flow's settings, which would change revision A's signed-off database
+     - ``.ci/run`` on a clean checkout with an empty HOME: 24 minutes on an idle machine, 6 steps passed. Synthesis and placement take about 22 of them, so the aim of 20 minutes is still missed by about 4. Shortening them means changing the flow's settings, which would change revision A's signed-off database. Later clean-checkout runs on the machine of runs r14 to r16 took 648 s (commit 0da6f22) and 651 s (commit c2abac8, run r16), each with a build beside it, so the aim is met there with the same steps and settings
 
 Release 1.0.1
 -------------

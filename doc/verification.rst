@@ -58,7 +58,7 @@ The sign-off command also runs every bench run on the synthesized and on the fin
 Functional ECO 1
 ----------------
 
-The full-length frame failed on the frozen RTL. Where all four rounded values of a pair are -2048, a*d + b*c is +2^23, which the lane's 24-bit imaginary part holds as -2^23, and a subband of eight such pairs sums to +2^26, which the 27-bit subband sum holds as -2^26. Every tap of the frame was wrong (first error at clk cycle 1,230,236, tap 0 of chain 0 reads (-278, -1525) against the model's (-1326, -1379)). The short frames of ``test=limits`` hid it, because their matrix saturates the projection. The fix is ``eco/cross_width.patch``, applied to a copy of the RTL, and the netlist change on both routed databases (``eco/cross_width.tcl``). The bench, coverage and mutants run on the patched RTL, and the sign-off command proves each patched netlist against it. In run r14 (a clean checkout of commit 0da6f22) sign-off passed equivalence, timing, the frozen table, the bench and every electrical limit on both patched revisions, and failed routing and DRC at 39 places in the patch's area, where routed wire ends stand too close to held ones (D6 in the design review). The route stage now clears those places, and both patched revisions passed the whole sign-off in run r15.
+The full-length frame failed on the frozen RTL. Where all four rounded values of a pair are -2048, a*d + b*c is +2^23, which the lane's 24-bit imaginary part holds as -2^23, and a subband of eight such pairs sums to +2^26, which the 27-bit subband sum holds as -2^26. Every tap of the frame was wrong (first error at clk cycle 1,230,236, tap 0 of chain 0 reads (-278, -1525) against the model's (-1326, -1379)). The short frames of ``test=limits`` hid it, because their matrix saturates the projection. The fix is ``eco/cross_width.patch``, applied to a copy of the RTL, and the netlist change on both routed databases (``eco/cross_width.tcl``). The bench, coverage and mutants run on the patched RTL, and the sign-off command proves each patched netlist against it. In run r14 (a clean checkout of commit 0da6f22) sign-off passed equivalence, timing, the frozen table, the bench and every electrical limit on both patched revisions, and failed routing and DRC at 39 places in the patch's area, where routed wire ends stand too close to held ones (D6 in the design review). The route stage now clears those places, and both patched revisions passed the whole sign-off in run r15, and again from a clean checkout in run r16 (release 1.0.1).
 
 Counter limits
 --------------

@@ -166,3 +166,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 0
      - 6,856
      - 52,349
+   * - r16 release 1.0.1 (tag v1.0.1) rebuilt from a clean checkout, whole sign-off, release bars and hand-off of both patched revisions (sign-off's figures, A / B)
+     - c2abac8
+     - sign-off, PASS
+     - +5.1 / +5.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,856
+     - 52,349

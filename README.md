@@ -4,32 +4,30 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
-**Status: both patched revisions signed off (`SIGNOFF PASS`, run r15); release 1.0.1 not done.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (runs r12, r14, r15). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 194 cells placed in free sites, with only their nets and 27 neighbouring nets routed again. A clean-checkout `make signoff` of commit 0da6f22 (run r14) failed routing and DRC at 39 places in the patch's area, which the router had not reported. The route stage now finds them with the router's checker and routes around them, and on that checkout, brought to commit aec0508 so that only the route stage and what follows reran, both revisions gave `SIGNOFF PASS` with every project check and the timing-model check passing (run r15). `signoff run --release` on those databases passed for both (30 passed each). The clean-checkout run of the commit to be tagged is still to do.
+**Status: release 1.0.1 (tag `v1.0.1`): both patched revisions signed off (`SIGNOFF PASS`) from a clean checkout, run r16.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (runs r12, r14, r15). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 194 cells placed in free sites, with only their nets and 27 neighbouring nets routed again. A clean-checkout `make signoff` of commit 0da6f22 (run r14) failed routing and DRC at 39 places in the patch's area, which the router had not reported; the route stage now finds them with the router's checker and routes around them (run r15). A clean clone of commit c2abac8, with the locked limits beside it, rebuilt both revisions and the functional ECO from an empty `build/` and gave `SIGNOFF PASS` on both with `lock` checked, every project check and the timing-model check passing, and the same figures as run r15; `signoff run --release` on those databases passed for both (30 passed each) (run r16). The tagged commit differs from c2abac8 only in the text that records this run (`runs/`, this README and `doc/`); the flow's inputs and `runs/signoff.csv` are the same.
 
 **RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds both released databases. Functional ECO 1 is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and both revisions as patched implement that copy. Revision B's round 1 changes no RTL.
 
-The table gives the sign-off figures of both revisions as delivered, with functional ECO 1 (run r15, commit aec0508, on the checkout of run r14). Release 1.0's figures on the frozen RTL (runs r10, r11 and r13) were +24.4 ps setup for A and +5.0 ps for B, with the same hold, clock tree and outline.
+The table gives the sign-off figures of both revisions as delivered, with functional ECO 1, from the clean-checkout run r16 of commit c2abac8 (the same figures as run r15). Release 1.0's figures on the frozen RTL (runs r10, r11 and r13) were +24.4 ps setup for A and +5.0 ps for B, with the same hold, clock tree and outline.
 
 | Target (the specification's) | Revision A | Revision B | Run | State |
 |---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B) | +5.1 ps setup at 0.980 ns | +5.2 ps setup at 0.943 ns | r15 | met |
-| Hold at SS and FF | +5.4 ps | +5.4 ps | r15 | met |
-| ECO rounds touch at most 5% of revision A's 52,155 instances | | 276 cells (0.53%) in two rounds | r15 | met |
-| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | r15 | met |
-| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 44.0 ps, 315.9 ps (own script) | 44.0 ps, 315.9 ps (own script) | r15 | met |
-| SLVT at most 28% of cells | 0.2% (own script) | 0.2% (own script) | r15 | met |
-| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | r15 | met |
-| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | same wires | r15 | met |
-| Static IR drop at most 3% per rail | 0.80% VDD, 0.85% VSS | 0.81% VDD, 0.86% VSS | r15 | met |
-| Power on `test=workload` (estimate) | 72.9 mW | 74.1 mW | r15 | reported |
+| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B) | +5.1 ps setup at 0.980 ns | +5.2 ps setup at 0.943 ns | r16 | met |
+| Hold at SS and FF | +5.4 ps | +5.4 ps | r16 | met |
+| ECO rounds touch at most 5% of revision A's 52,155 instances | | 276 cells (0.53%) in two rounds | r16 | met |
+| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | r16 | met |
+| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 44.0 ps, 315.9 ps (own script) | 44.0 ps, 315.9 ps (own script) | r16 | met |
+| SLVT at most 28% of cells | 0.2% (own script) | 0.2% (own script) | r16 | met |
+| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | r16 | met |
+| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | same wires | r16 | met |
+| Static IR drop at most 3% per rail | 0.80% VDD, 0.85% VSS | 0.81% VDD, 0.86% VSS | r16 | met |
+| Power on `test=workload` (estimate) | 72.9 mW | 74.1 mW | r16 | reported |
 | Fill at most 32 cycles over 2,048 / LANES per chirp | 9.3 cycles (LANES = 3) | same RTL | bench `test=workload` | met |
 | About 47,000 placed cells (ceiling 94,000) | 47,907 without buffers and ties, 52,155 in all | same cells | r07 | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved each final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them, so the other 349 windows were not checked. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
 
-Open for release 1.0.1:
-
-- A clean-checkout `make signoff` of the commit to be tagged, with the locked limits beside it, `signoff run --release` on its databases, their record in `runs/`, and the tag `v1.0.1`. Run r15 passed both on an incremental rebuild of the same flow inputs.
+Open: no item. The pending list (`signoff/pending`) is empty, and every finding of the design review has its test or run (`doc/design_review.rst`). What sign-off and the project's checks did not cover is in the paragraph above and in `doc/verification.rst`.
 
 ## Documents
 
@@ -53,8 +51,8 @@ The machine image provides these, and `.ci/run` fails if one is missing:
 make ci
 ```
 
-This applies functional ECO 1 to a copy of the RTL (`make fix-rtl`) and runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage` on it, the flow through global placement with `signoff run --early` and the floorplan and scan check on the placed database, the four-state X check, the prefetch check and the counter limits (`make counters`), all side by side. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. `.ci/run` on a clean checkout of commit 0da6f22 with an empty HOME gave `ci: 7 passed, 0 failed in 648 s` (11 minutes, with a build running beside it), against an aim of 20 minutes.
+This applies functional ECO 1 to a copy of the RTL (`make fix-rtl`) and runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage` on it, the flow through global placement with `signoff run --early` and the floorplan and scan check on the placed database, the four-state X check, the prefetch check and the counter limits (`make counters`), all side by side. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. `.ci/run` on a clean checkout of commit c2abac8 with an empty HOME gave `ci: 7 passed, 0 failed in 651 s` (11 minutes, with a build running beside it, run r16), against an aim of 20 minutes.
 
 ## Building
 
-`make` rebuilds both released databases from the committed files into `build/`: revision A from synthesis through routing, GDS and its hold ECO stage (`flow/eco.tcl`), then revision B's round 1 (`eco/revb_round_1.tcl`) on A's final database. It then applies functional ECO 1 to both (`eco/cross_width.tcl`, `eco/route_nets.py` with `eco/check_routes.py`, `eco/cross_width_finish.tcl`), as `fix_a` for revision A and as round 2 of revision B, and synthesizes the patched RTL (`make fix-synth`), against which sign-off proves both. A stage reruns only when the content of its inputs changes. Revision A takes about 2 h 20 min on 8 threads, with a peak of 23 GB in detailed routing, revision B's round 1 about 10 minutes more, and the functional ECO about 35 minutes for each revision on the machine of run r12. On the machine of run r14, both revisions and the functional ECO took 1 h 33 min. `make signoff` runs the whole sign-off command on both revisions as delivered (`signoff/iqme.toml`, `signoff/iqme_b.toml` for the last round) and the project's own checks on both databases (four-state simulation, scan shift through every chain, clock skew and insertion delay, SLVT share, floorplan), and passes only when both give `SIGNOFF PASS`. `make handoff` writes the views of each revision for chip integration into `build/handoff/A` and `build/handoff/B`, and checks the timing models against the flat databases (`doc/integration.rst`). Never run two `make` commands in one checkout at once: their stage stamps race, and one of them may rebuild from synthesis.
+`make` rebuilds both released databases from the committed files into `build/`: revision A from synthesis through routing, GDS and its hold ECO stage (`flow/eco.tcl`), then revision B's round 1 (`eco/revb_round_1.tcl`) on A's final database. It then applies functional ECO 1 to both (`eco/cross_width.tcl`, `eco/route_nets.py` with `eco/check_routes.py`, `eco/cross_width_finish.tcl`), as `fix_a` for revision A and as round 2 of revision B, and synthesizes the patched RTL (`make fix-synth`), against which sign-off proves both. A stage reruns only when the content of its inputs changes. Revision A takes about 2 h 20 min on 8 threads, with a peak of 23 GB in detailed routing, revision B's round 1 about 10 minutes more, and the functional ECO about 35 minutes for each revision on the machine of run r12. On the machine of run r14, both revisions and the functional ECO took 1 h 33 min with two stages side by side; in run r16, one `make` without `-j` took 2 h 54 min for them and 34 minutes more for the sign-off of both. `make signoff` runs the whole sign-off command on both revisions as delivered (`signoff/iqme.toml`, `signoff/iqme_b.toml` for the last round) and the project's own checks on both databases (four-state simulation, scan shift through every chain, clock skew and insertion delay, SLVT share, floorplan), and passes only when both give `SIGNOFF PASS`. `make handoff` writes the views of each revision for chip integration into `build/handoff/A` and `build/handoff/B`, and checks the timing models against the flat databases (`doc/integration.rst`). Never run two `make` commands in one checkout at once: their stage stamps race, and one of them may rebuild from synthesis.
