@@ -3,7 +3,7 @@ r16: release 1.0.1 rebuilt from a clean checkout, and the release bars
 
 Release 1.0.1 is tag ``v1.0.1``. A clean clone of commit c2abac8, with the locked limits beside it so that ``lock`` had something to compare, ran ``make signoff NUM_CORES=8`` from an empty ``build/``. The commit that carries this record and the tag differs from c2abac8 only in text: this record, the table of runs, the README and three pages of ``doc/`` (review, verification, integration) that name this run. The flow's inputs, the sign-off configurations and ``runs/signoff.csv`` are unchanged.
 
-Times on this machine, one ``make`` without ``-j``: revision A through its hold ECO stage 50 minutes, functional ECO 1 on revision A 65 minutes, revision B's round 1 6 minutes, functional ECO 1 as round 2 of revision B 53 minutes, and the whole sign-off of both revisions side by side 34 minutes: 3 h 28 min in all.
+Times on this machine, one ``make`` without ``-j``: revision A from synthesis through routing 50 minutes and its hold ECO stage and GDS 10 minutes more, functional ECO 1 on revision A 55 minutes, revision B's round 1 6 minutes, functional ECO 1 as round 2 of revision B 53 minutes, and the whole sign-off of both revisions side by side 34 minutes: 3 h 28 min in all.
 
 The route stage of functional ECO 1 repeated run r15 exactly on both revisions: nine router runs, 27 held nets routed again, 57 obstructions in the last run, and 11 checker markers left to sign-off, each on one routed net alone or between two routed nets::
 
