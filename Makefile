@@ -209,7 +209,7 @@ FORCE:
 
 # Project checks
 
-.PHONY: ci xcheck prefetch counters scan-check clock-check vt-check scan-en
+.PHONY: ci xcheck prefetch counters scan-check clock-check clock-drive vt-check scan-en
 
 # The test command of the README, run by CI on every landing
 ci:
@@ -240,6 +240,23 @@ scan-en: fix_a
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/report_scan_en.tcl \
 		> build/checks/scan_en/$${mode}_$$corner.log 2>&1 || exit 1; \
 		grep '^scan_en' build/checks/scan_en/$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	done; done
+
+# Slack inside the block and clock arrival at its sinks for several drivers on
+# clk, setup at SS and hold at FF, on both revisions as delivered
+clock-drive: fix_a revb
+	mkdir -p build/checks/clock_drive
+	for revision in A B; do for corner in SS FF; do \
+		if [ $$revision = A ]; then results=$(FIX_A); sdc=constraints/iqme_func.sdc; \
+		else results=$(REVB); sdc=constraints/iqme_b_func.sdc; fi; \
+		if [ $$corner = SS ]; then delay=max; else delay=min; fi; \
+		table=build/checks/clock_drive/$${revision}_$$corner.tsv; \
+		IQME_LIBS="$$(ls $(NLDM)/asap7sc7p5t_*_*VT_$${corner}_nldm_*.lib* $(NLDM)/fakeram*.lib)" \
+		IQME_ODB=$$results/6_final.odb IQME_SPEF=$$results/6_final.spef IQME_SDC=$$sdc \
+		IQME_DELAY=$$delay IQME_OUT=$$table \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_drive.tcl \
+		> build/checks/clock_drive/$${revision}_$$corner.log 2>&1 || exit 1; \
+		echo "revision $$revision, $$corner:"; cat $$table; \
 	done; done
 
 # Scan shift through every chain of the final netlist

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with its own clock tree, in two revisions built from the same RTL. Revision A runs ``clk`` at 1.02 GHz (0.980 ns). Revision B runs it at 1.06 GHz (0.943 ns). Both carry functional ECO 1, which fixes the imaginary cross sums at their positive limit (``eco/cross_width.patch``): 192 cells in free sites and their nets, the same in both. Revision B differs from A in the threshold voltage of the cells that its timing rounds swapped, so both have the same outline, pins, macros and clock tree. Four copies serve the SoC's 32 receive chains, each with its own range FFT stream, tap stream, frame strobe and interrupt, and all four on one register ring.
+The block is delivered as a hard macro with its own clock tree, in two revisions built from the same RTL. Revision A runs ``clk`` at 1.02 GHz (0.980 ns). Revision B runs it at 1.06 GHz (0.943 ns). Both carry functional ECO 1, which fixes the imaginary cross sums at their positive limit (``eco/cross_width.patch``): 194 cells in free sites and their nets, the same in both (192 cells of the patch's logic and 2 buffers on one of its nets that was over the slew limit). Revision B differs from A in the threshold voltage of the cells that its timing rounds swapped, so both have the same outline, pins, macros and clock tree. Four copies serve the SoC's 32 receive chains, each with its own range FFT stream, tap stream, frame strobe and interrupt, and all four on one register ring.
 
 Views
 -----
@@ -141,7 +141,7 @@ The models leave out the following, and the parent's timing through them is only
 * The derates are flat, with no dependence on path depth or distance.
 * Both corners use the one extraction that ASAP7 has, with no separate RC corners.
 * A table is exact at 10 fF and takes its slope from the output buffer alone, without the resistance of the wire to the pin. That wire is long on some outputs (``irq`` spends 84 ps in it at SS with 10 fF), so a much larger load is timed optimistically.
-* Each input pin is a lumped capacitance, and a clock pin's arcs do not follow the slew that the parent brings.
+* Each input pin is a lumped capacitance, and a clock pin's arcs do not follow the slew that the parent brings (see Clocks and resets for how far the tree moves).
 * The early clock-to-output arc takes the early delays along the longest path to the output, not the shortest. On the ``clk`` outputs of this block the check finds the two within 1.5 ps.
 * The models hold the scan arcs in both modes, because the flow SDC leaves ``scan_en`` free.
 * The asynchronous resets ``rst_n`` and ``ring_rst_n`` get setup and hold arcs to their clocks in place of their ``set_max_delay`` bound.
@@ -179,7 +179,40 @@ Pins
 Clocks and resets
 -----------------
 
-``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 315.7 ps at SS with extracted parasitics (SRAM clock pins 277.9 to 309.8 ps), with a skew of 43.8 ps over every sink, in both revisions (runs r10 and r11), because the ECO rounds leave the tree alone (run r12 measured the same after functional ECO 1). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
+``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 315.9 ps at SS with extracted parasitics, with a skew of 44.0 ps over every sink, the same in both delivered revisions (run r16), because the ECO rounds leave the tree alone. Before functional ECO 1 it was 315.7 ps and 43.8 ps (runs r10 and r11). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
+
+These figures hold for the sign-off driver on ``clk``, a ``BUFx4_ASAP7_75t_R`` with a sharp input edge, which gives a slew of 24.5 ps at SS and 13.0 ps at FF at the input of the first clock buffer. A slower edge at the pin delays the whole tree, and the timing models do not follow it. The slack of paths inside the block does not change, because they share the root and trunk. Run r17 (``make clock-drive``) measured this on both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver on ``clk``, edge into it
+     - Slew at SS
+     - Latest sink at SS
+     - Worst setup inside, A / B
+     - Worst hold inside at FF
+   * - ``BUFx12f_ASAP7_75t_R``, 0 ps
+     - 12.0 ps
+     - 307.1 ps
+     - +5.06 / +5.15 ps
+     - +5.38 ps
+   * - ``BUFx4_ASAP7_75t_R``, 0 ps (sign-off)
+     - 24.5 ps
+     - 315.9 ps
+     - +5.06 / +5.15 ps
+     - +5.38 ps
+   * - ``BUFx2_ASAP7_75t_R``, 100 ps
+     - 35.6 ps
+     - 325.3 ps
+     - +5.06 / +5.15 ps
+     - +5.38 ps
+   * - ``HB1xp67_ASAP7_75t_R``, 100 ps
+     - 88.5 ps
+     - 359.2 ps
+     - +5.06 / +5.15 ps
+     - +5.38 ps
+
+The SoC must therefore bring ``clk`` to the pin with at most the sign-off slew, or add the later arrival to the models' clock arcs when it times the ports. At 88.5 ps the tree is 43 ps later and misses the specification's 350 ps.
 
 ``rst_n`` and ``ring_rst_n`` may be driven asynchronously. Each is synchronized inside, in assertion as well as in release, and must stay low for at least four cycles of its clock with that clock running.
 

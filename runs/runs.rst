@@ -176,3 +176,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 0
      - 6,856
      - 52,349
+   * - r17 driver on ``clk`` against slack and insertion delay, on r16's databases of both revisions (own script, A / B)
+     - c2abac8 (databases)
+     - probe of the final databases
+     - +5.06 / +5.15
+     - -
+     - +5.38
+     - -
+     - -
+     - -
+     - -
