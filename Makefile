@@ -259,6 +259,27 @@ clock-drive: fix_a revb
 		echo "revision $$revision, $$corner:"; cat $$table; \
 	done; done
 
+# The DRC deck on further draws of windows (sign-off's --seed) on both
+# revisions as delivered, and the distinct windows that these draws and
+# make signoff's own checked. Run it after make signoff.
+DRC_SEEDS_A := $(shell seq 2 16)
+DRC_SEEDS_B := $(shell seq 2 11)
+.PHONY: drc-review
+drc-review: fix_a revb fix-synth
+	mkdir -p build/review
+	for seed in $(DRC_SEEDS_A); do \
+		signoff run signoff/iqme.toml --only drc --seed $$seed -j $(NUM_CORES) --out build/review/drc_a_seed$$seed \
+		> build/review/drc_a_seed$$seed.log 2>&1 || { tail -n 5 build/review/drc_a_seed$$seed.log; exit 1; }; \
+	done
+	for seed in $(DRC_SEEDS_B); do \
+		signoff run signoff/iqme_b.toml --only drc --seed $$seed -j $(NUM_CORES) --out build/review/drc_b_seed$$seed \
+		> build/review/drc_b_seed$$seed.log 2>&1 || { tail -n 5 build/review/drc_b_seed$$seed.log; exit 1; }; \
+	done
+	$${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module} scripts/drc_windows.py \
+		build/signoff/iqme $(foreach seed,$(DRC_SEEDS_A),build/review/drc_a_seed$(seed))
+	$${PYTHON_EXE} scripts/drc_windows.py \
+		build/signoff/iqme_b-$(lastword $(REVB_ROUNDS)) $(foreach seed,$(DRC_SEEDS_B),build/review/drc_b_seed$(seed))
+
 # Scan shift through every chain of the final netlist
 scan-check: fix_a
 	bash tests/scan/run.sh $(FIX_A)/6_final.odb build/checks/scan

@@ -108,7 +108,7 @@ A reading of revision A's constraints, flow scripts, run records and verificatio
      - One equivalence compare point rests on random simulation, and the DRC deck ran on 88 of 437 windows. Both were written only in run records.
      - low
      - The README and the verification page now state what was proved, what was simulated and what was not checked.
-     - ``doc/verification.rst`` (Proved, simulated and not checked)
+     - ``doc/verification.rst`` (Proved, simulated and not checked). ``make drc-review`` on the delivered databases (run r18): 15 further draws on revision A and 10 on B passed, covering 233 and 211 of the 437 windows with sign-off's own draw
    * - C5
      - CI took 31 minutes against its aim of 20.
      - low

@@ -186,3 +186,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - -
      - -
      - -
+   * - r18 DRC deck on further draws of windows (``--seed``), on r16's databases of both revisions
+     - c2abac8 (databases)
+     - DRC review, PASS
+     - -
+     - -
+     - -
+     - -
+     - 0 (233 / 211 of 437 windows)
+     - -
+     - -

@@ -25,7 +25,7 @@ The table gives the sign-off figures of both revisions as delivered, with functi
 | Fill at most 32 cycles over 2,048 / LANES per chirp | 9.3 cycles (LANES = 3) | same RTL | bench `test=workload` | met |
 | About 47,000 placed cells (ceiling 94,000) | 47,907 without buffers and ties, 52,155 in all | same cells | r07 | met |
 
-The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved each final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them, so the other 349 windows were not checked. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
+The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved each final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them. Further draws (`make drc-review`, run r18) passed and brought this to 233 windows on revision A and 211 on B, so 204 and 226 windows were not checked by the deck. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
 
 Open: no item. The pending list (`signoff/pending`) is empty, and every finding of the design review has its test or run (`doc/design_review.rst`). What sign-off and the project's checks did not cover is in the paragraph above and in `doc/verification.rst`.
 
