@@ -1,7 +1,7 @@
 r18: the DRC deck on further draws of windows
 ==============================================
 
-Sign-off runs the kit's DRC deck on 88 of the die's 437 windows of 10 um, and ``--seed`` draws others. To check more of each delivered layout, we ran ``signoff run --only drc`` with seeds 2 to 16 on revision A and 2 to 11 on revision B (``make drc-review``), on the databases of the clean-checkout run r16 (commit c2abac8), 14 threads each, one after another. Each run took about 5 minutes on A and 6 to 7 minutes on B.
+Sign-off runs the kit's DRC deck on 88 of the die's 437 windows of 10 um, and ``--seed`` draws others. To check more of each delivered layout, we ran ``signoff run --only drc`` with seeds 2 to 16 on revision A and 2 to 11 on revision B, on the databases of the clean-checkout run r16 in its own clone (commit c2abac8), 14 threads each, one after another. These are the commands of ``make drc-review``, which was added after the runs and counts the windows at its end. Each run took about 5 minutes on A and 6 to 7 minutes on B.
 
 Every run passed, with no marker in any rule that stock blocks do not also break::
 
