@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements. Concrete cases were worked through it in ordinary operation, at limits, errors and mode changes, and against the budgets. A second reading added the cases S1 to S3. The table keeps each fault that held, its fix in the specification, and the test or run that covers it. A bench run is named by its plusargs (``test=...``).
+The plan was reviewed before design work by reading it against the requirements. Concrete cases were worked through it in ordinary operation, at limits, errors and mode changes, and against the budgets. A second reading added the cases S1 to S3. The plan of revision C (the specification's section of that name) had a review of its own, given only the requirements, revision C's definition and the specification, which added the cases G1 to G12. The table keeps each fault that held, its fix in the specification, and the test or run that covers it. A bench run is named by its plusargs (``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,63 @@ A reading of release 1.0 (README, verification page, integration notes, hand-off
      - high
      - ``eco/check_routes.py`` runs the router's own checker on the finished database with every wire back in its net, and each marker between a routed and a held net becomes an obstruction for a fresh router run (``eco/route_nets.py``). Releasing the held nets instead did not converge.
      - The checker found all 39 of sign-off's places on the 0da6f22 database. With obstructions the stage converged in nine router runs on both revisions, and sign-off's routing check and DRC deck passed on both (run r15, commit aec0508)
+   * - G1
+     - Revision C's swaps make flops and data cells faster at FF as well (LVT to SLVT about 5 ps per flop at FF, 14 ps at SS), and a swapped scan flop has a larger hold requirement at its scan input. The plan named only hold at FF on one path, and not hold at SS or the shift paths.
+     - high
+     - The plan now states that the round undoes any swap that takes the worst hold slack of the flow's two corners (SS and FF), with ``scan_en`` left free so that the shift paths count, below +5 ps. No clock buffer or clock gate is swapped.
+     - Run r20: hold +5.4 ps in the flow's timer after 889 swaps, and sign-off's hold in both modes at SS, TT and FF on revision C's database (+5.4 ps at FF, +26.0 ps at SS)
+   * - G2
+     - The sums macros' 10% derate is unsupported, since the kit's cells are 1.3 to 1.4 times slower at SS than at TT, and the plan derated the macro's clock-to-output but not its setup time.
+     - medium
+     - No design change. The 10% derate is sign-off's for every revision. The plan now gives the loop with a factor of 1.4 on both as well: 85 ps more, +143 ps left, and the grade limited by the loop only below about 0.77 ns. Every figure through an SRAM is marked as an estimate.
+     - Run r19 (``scripts/path_classes.tcl``): +228.7 ps through the cross sums and +251.3 ps through the power sums
+   * - G3
+     - The worst hold path at FF ends at a profile macro's write data, checked against the macro's typical 50 ps hold time. With a 10% margin on that time the +5.4 ps would be +0.4 ps.
+     - medium
+     - No design change. The path and its figure are the same in revisions A, B and C, since no round touches it. The plan and the verification page mark hold at the SRAMs as an estimate on the typical view.
+     - Sign-off of revisions A, B (run r16) and C (run r20): +5.4 ps at FF on the same path
+   * - G4
+     - The instance budget seemed to leave out functional ECO 1, and the plan did not say what counts as touched (a cell swapped in two rounds, cells moved by legalization).
+     - medium
+     - The plan now counts every instance that differs from revision A's final database in master, placement or existence, as sign-off's ``[frozen]`` check does, and states that revision B's 276 include functional ECO 1. ``scripts/eco_rounds.sh`` gives both the sum of the rounds' counts and that direct comparison.
+     - Run r20: round 1 of revision C 886 resized, nothing added, removed or moved, no net routed again. 1,162 summed over the rounds and 1,156 against revision A (six cells swapped in both revisions' rounds), sign-off's ``eco_touched_cells`` 1,156 of 2,607
+   * - G5
+     - The plan's 0.9% static IR drop did not follow from its own grid estimate (about 1.1% of the supply), and named no measured figure.
+     - medium
+     - The plan now scales revision B's measured 0.86% (run r16) and leaves the figure to sign-off's IR check at revision C's power.
+     - Run r20: sign-off's ``ir`` check on revision C's database
+   * - G6
+     - The plan's picture of a failing path (18 to 22 stages of 30 to 35 ps) gives 540 to 770 ps of logic, which does not fit a path that fails by 26.7 ps, so the count of swaps per path rested on wrong numbers.
+     - medium
+     - The plan now gives the measured worst lane path: 98 ps in the flop, 114 ps in two placement buffers and 556 ps in 18 logic stages, 768 ps from clock pin to data pin.
+     - Run r19
+   * - G7
+     - The trial's counts did not add up (886 cells against 889 swaps by class), and one run name covered both the starting timing and the trial.
+     - low
+     - The plan gives 889 swaps on 886 cells (three cells took both steps). The starting timing is run r19, the round as built by ``make`` run r20.
+     - Runs r19 and r20
+   * - G8
+     - Revision B kept revision A's 29.4 ps setup uncertainty as the stricter figure. Had revision C done the same, paths closed at +5 ps with 27.3 ps would sit at +2.9 ps.
+     - low
+     - No design change. Revision C's sign-off limits fix 27.3 ps (3% of 0.909 ns), which its SDC uses, and the plan says that 29.4 ps stays with revisions A and B.
+     - Sign-off's ``clocks`` and ``sdc`` checks against revision C's limits (run r20)
+   * - G9
+     - The plan gave the scan ports 0.364 ns, while shift mode runs at 10 ns.
+     - low
+     - The budget table now gives 0.364 ns for the scan ports in functional mode and 4.0 ns in shift mode.
+     - Sign-off's ``constrained`` check in both modes (run r20)
+   * - G10
+     - The plan gave the power growth as 3.6%, while 0.943 / 0.909 is 3.7%.
+     - low
+     - Corrected. Power is measured on the workload at 0.909 ns.
+     - Run r20: sign-off's ``power`` check
+   * - G11
+     - A swapped flop changes the load on its clock pin, so the clock tree's figures could not simply be carried over from revision B.
+     - low
+     - The plan now says that skew and insertion delay are measured again on each round's database.
+     - Run r20: ``scripts/check_clock_tree.tcl``, 315.9 ps insertion delay and 44.0 ps skew, as in revision B
+   * - G12
+     - With frames of up to 4,096 chirps a full-scale power sum reaches 2^39, where the sweep's shift n = z - 1 is -1, which the specification did not define.
+     - low
+     - The RTL already shifts right by one for z = 0 (it shifts a 41-bit copy by z). The specification now says so, and the verification page lists that case with bits 38 and 39 as not tested.
+     - Not tested: no bench frame is longer than 1,024 chirps

@@ -111,7 +111,7 @@ The sweep visits all 256 entries in address order after the last correlation of 
               Cm_re = bits 39:16 of (C_re << n), as a signed 40-bit value
               Cm_im = bits 39:16 of (C_im << n)
 
-For a nonzero P the leading one lands on bit 38, so Pm lies in [2^22, 2^23), and the cross mantissas lie in [-2^22, 2^22]. The sweep runs as a three-cycle pipeline with reads and writes in alternate cycles, so it takes 512 cycles plus fill. Sweep writes keep the sum bits as read.
+For z = 0, which only a frame of 4,096 full-scale chirps reaches (P = 2^39), n = -1 is a right shift by one. For a nonzero P the leading one lands on bit 38, so Pm lies in [2^22, 2^23), and the cross mantissas lie in [-2^22, 2^22]. The sweep runs as a three-cycle pipeline with reads and writes in alternate cycles, so it takes 512 cycles plus fill. Sweep writes keep the sum bits as read.
 
 Frames
 ------
@@ -201,7 +201,7 @@ Clocks and resets
      - Period
      - Sinks
    * - ``clk``
-     - 0.980 ns (revision A), 0.943 ns (revision B), 10 ns in shift
+     - 0.980 ns (revision A), 0.943 ns (revision B), 0.909 ns (revision C), 10 ns in shift
      - all datapath registers and the 12 SRAMs
    * - ``ring_clk``
      - 10 ns
@@ -253,11 +253,11 @@ Targets
    * - Item
      - Target
    * - ``clk``
-     - 1.02 GHz (0.980 ns) for revision A, 1.06 GHz (0.943 ns) for revision B, setup at SS, 0.63 V, 100 C, hold at SS and FF
+     - 1.02 GHz (0.980 ns) for revision A, 1.06 GHz (0.943 ns) for revision B, 1.10 GHz (0.909 ns) for revision C, setup at SS, 0.63 V, 100 C, hold at SS and FF
    * - ``ring_clk``
      - 100 MHz, asynchronous; in shift mode both clocks run at 100 MHz
    * - Clock uncertainty
-     - setup 29.4 ps for ``clk`` in both revisions (3% of 0.980 ns, which is 1.1 ps above 3% of 0.943 ns, so the stricter figure stands for revision B too), 300 ps for ``ring_clk`` and in shift, hold 8 ps
+     - setup 29.4 ps for ``clk`` in revisions A and B (3% of 0.980 ns, which is 1.1 ps above 3% of 0.943 ns, so the stricter figure stands for revision B too) and 27.3 ps in revision C (3% of 0.909 ns), 300 ps for ``ring_clk`` and in shift, hold 8 ps
    * - Port budgets outside the block
      - range FFT input 40%, strobe 45%, taps 50%, interrupt 45%, ring 4.5 ns, scan 40%
    * - Clock tree of ``clk`` at SS
@@ -272,6 +272,8 @@ Targets
      - at most 3% of the supply on each rail, with the macros at 4, 2.5, 1.5 and 0.5 mW (256x128, 256x64, 256x32, 64x28) on top of their Liberty power
    * - Revision B
      - RTL, outline, pins, macros and clock tree of revision A kept. ECO rounds may resize, swap threshold voltage, add buffers and move cells, and touch at most 5% of revision A's instances over all rounds (2,607 of 52,155). Each round is signed off
+   * - Revision C
+     - revision B's delivered database (round 2) continued by further ECO rounds under the same rules. The 5% covers every round after revision A's freeze, revision B's two included, so revision C's rounds may touch at most 2,331 more instances
 
 Floorplan
 ---------
@@ -301,3 +303,82 @@ Power grid
 ----------
 
 The grid has M1 and M2 followpins, M5 straps of 0.12 um and M6 straps of 0.288 um at a pitch of 5.4 um that also reach the SRAMs' M4 pins, M7 straps of 0.544 um at 21.6 um, and a mesh of 1.6 um straps on M8 (pitch 10.8 um) and M9 (pitch 21.6 um) that carries the block's supply pins. The M7 straps are not in the plan's first sketch: the grid generator does not stack vias from M6 to M8 through a layer without straps, so M7 needs its own sparse straps, which take about 5% of its tracks. The strap pitch over the profile columns is derived from their power density of up to about 5 W/mm2, for which the grid's estimated drop is about 8 mV (1.1% of 0.7 V) against the 3% limit.
+
+Revision C
+----------
+
+Revision C is a 1.10 GHz speed grade (``clk`` at 0.909 ns) reached by timing ECO rounds on revision B's delivered database. The RTL with functional ECO 1, the outline, pins, macros and clock tree stay as they are, and revisions A and B stay as released. Only ``clk``'s period and setup uncertainty change, and with them the port budgets that the specification gives as a share of the period. The setup uncertainty is 3% of the new period, as revision C's sign-off limits fix it, so revision A's 29.4 ps stays with revisions A and B. The ring, its 4.5 ns budgets and the shift mode are those of revision A.
+
+.. list-table:: Revision C's ``clk`` budgets in functional mode
+   :header-rows: 1
+
+   * - Item
+     - Share
+     - At 0.909 ns
+   * - Setup uncertainty
+     - 3%
+     - 27.3 ps (hold 8 ps)
+   * - Range FFT inputs, scan inputs and outputs
+     - 40%
+     - 0.364 ns (scan ports 4.0 ns in shift mode)
+   * - Frame strobe, interrupt
+     - 45%
+     - 0.409 ns
+   * - Tap outputs, ``tap_ready``
+     - 50%
+     - 0.455 ns
+
+Timed at 0.909 ns with revision C's constraints, revision B's delivered database misses by up to 26.7 ps at SS (run r19, where the flow's timer and ``scripts/path_classes.tcl`` on the final parasitics give the same figures). The misses are spread over the long arithmetic paths, and no class has a structural problem:
+
+.. list-table:: Revision B's database at 0.909 ns, setup at SS (run r19)
+   :header-rows: 1
+
+   * - Path class
+     - Worst slack
+     - Total negative slack
+     - Failing endpoints
+     - Below +5 ps
+   * - Lane products and squares (``u_lane``)
+     - -26.7 ps
+     - -2,341 ps
+     - 159
+     - 184
+   * - Accumulator adder tree and deltas (``u_accumulator``)
+     - -26.1 ps
+     - -1,082 ps
+     - 79
+     - 96
+   * - Solver multiplier (``u_solver``)
+     - -26.7 ps
+     - -418 ps
+     - 39
+     - 56
+   * - Frame counters and the rest
+     - -9.4 ps
+     - -49 ps
+     - 7
+     - 7
+   * - Read, 40-bit add and write-back through the sums macros
+     - +228.7 ps
+     - 0
+     - 0
+     - 0
+   * - Ports
+     - +11.0 ps (``tap_ready``)
+     - 0
+     - 0
+     - 0
+
+The accumulator loop is the path that the frozen architecture cannot shorten, so we checked it first. The sums macros have only a typical view, and with sign-off's 10% derate their clock-to-output is 239.8 ps (218 ps typical). With the macro's 50 ps setup time and the 27.3 ps uncertainty the fixed part is 317 ps of the 909 ps period, which leaves 592 ps for the 40-bit add and its wires. The add takes 363 ps from ``rd_out`` to ``wd_in`` of the cross sums, so the loop keeps +228.7 ps (cross sums) and +251.3 ps (power sums). The 10% derate is an estimate, since the kit's standard cells are 1.3 to 1.4 times slower at SS than at TT. Scaling both the clock-to-output and the setup time by 1.4 instead costs 85 ps, and the loop still keeps about +143 ps. It would limit the grade only below about 0.77 ns.
+
+The worst lane path shows what the failing paths look like. From the clock pin of ``u_lane[1].b[7]`` to ``u_lane[1].square_b[19]`` it takes 768 ps: 98 ps in the launching flop, 114 ps in two placement buffers that fan the operand out, and 556 ps in 18 stages of XOR, NOR and AO21 cells of 28 to 56 ps, most of them LVT. No stage is slow on its own. A swap to the next faster threshold voltage makes a stage about 15% to 25% faster at SS, so five to eight swaps on a path close 27 ps plus the 5 ps margin, and the paths of one lane share most of their cells. Round 1 therefore swaps threshold voltage alone (RVT to LVT, LVT to SLVT), with the script of revision B's round 1 on the new clock. It takes the worst path, swaps its cell with the longest stage delay that has a faster twin, and repeats. Flops may be swapped too, but no clock buffer or clock gate. A swap keeps the footprint and the pins, so no wire changes and no net is routed again. The script undoes a swap that does not help its path, or that takes the worst hold slack below +5 ps. That hold figure covers both of the flow's corners (SS and FF) with ``scan_en`` left free, so the scan shift paths between flops are in it. Only where a path has no cell left to swap would a second round resize or buffer, placing the new cells in free sites and routing only the changed nets with the route stage of functional ECO 1.
+
+The instance budget counts every instance that differs from revision A's final database in master, placement or existence, as sign-off's ``[frozen]`` check measures it. Revision B's 276 include functional ECO 1 (194 cells added and 38 resized in round 2), so revision C's rounds may touch at most 2,331 more. A first run of round 1's script on a copy of revision B's database closed every path with 889 swaps on 886 cells: 701 swaps on lane paths, 101 on the accumulator, 86 on the solver multiplier and one on the frame counters. 568 were from LVT to SLVT and 321 from RVT to LVT. The round as built by ``make`` repeats it exactly (run r20).
+
+The swaps change little else:
+
+* Hold stays at +5.4 ps in the flow's timer. The worst hold paths run from the capture write register into the profile macros' write data, which no swap touches. Their hold check uses the macros' typical 50 ps hold time, so like every path through an SRAM it is an estimate, in every revision alike.
+* SLVT grows from 128 cells to about 700, about 1.3% of the cells against 28%.
+* Power grows with the clock by 3.7% (0.943 / 0.909), and the added SLVT leakage is small against the dynamic power, so about 77 mW is expected against revision B's 74.1 mW (run r16).
+* Static IR drop grows in proportion, from revision B's 0.86% (run r16) to about 0.9% against 3%.
+* The clock tree is untouched. A swapped flop changes its clock pin's load by about 0.01 fF, so skew and insertion delay are measured again on the round's database.

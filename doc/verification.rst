@@ -126,10 +126,18 @@ The sign-off command proves some properties and samples others. The table gives 
    * - Crossings (``crossings``)
      - structure only. Gray coding, pulse widths and data stability are left to the bench
 
+Not checked at all
+------------------
+
+Two electrical properties are checked by nothing in the flow or in sign-off:
+
+- Current density (electromigration) on supply and signal wires. The kit's technology LEF gives no current-density rules, and the sign-off command leaves the currents that its power and IR drop checks write to the project. The grid is sized for IR drop alone (see Power grid in the specification).
+- Dynamic voltage drop. Only static IR drop is analysed, with the average power of the workload run, so the drop of a clock edge or of the SRAMs' read current is not known.
+
 Not tested
 ----------
 
 - ``SOLVES`` wrap through the ports. It is reached from a preloaded value (see Counter limits).
 - Full-length frames of other data than the limit values, and frames between 24 and 1,024 chirps.
-- The sums' bits 38 and 39. No input within the specification sets them, so a 38-bit sum would also pass the full frame.
+- The sums' bits 38 and 39, and the sweep's right shift for a power sum of 2^39 or more. Only frames of 2,048 or more full-scale chirps set them, and the longest bench frame has 1,024, so a 38-bit sum would also pass it.
 - Scan shift, which has its own simulation on the stitched netlist.
