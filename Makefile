@@ -42,7 +42,7 @@ REVB_INPUTS := flow/config.mk constraints/iqme_b_flow.sdc constraints/iqme_inter
 .PHONY: all synth floorplan place cts route final eco revb check-floorplan picture FORCE
 .DELETE_ON_ERROR:
 
-all: fix_a revb fix-synth
+all: fix_a revb revc fix-synth
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -118,6 +118,29 @@ endef
 
 $(eval $(call revb_round,1,$(ECO)))
 
+# Revision C: timing ECO rounds that continue revision B's on its delivered
+# database, at 0.909 ns
+REVC_ROUNDS := 1
+REVC := $(WORK)/results/asap7/iqme/revc_$(lastword $(REVC_ROUNDS))
+REVC_INPUTS := flow/config.mk constraints/iqme_c_flow.sdc constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
+$(eval $(call stamp,revc_1,$(REVC_INPUTS) eco/revc_round_1.tcl,$(STAMPS)/revb_2,$(ORFS_SETTINGS)))
+
+# revc_round ROUND, DATABASE BEFORE
+define revc_round
+$(WORK)/results/asap7/iqme/revc_$(1)/6_final.gds: $(STAMPS)/revc_$(1) | $(2)/6_final.gds
+	rm -rf $(WORK)/results/asap7/iqme/revc_$(1)
+	mkdir -p $(WORK)/results/asap7/iqme/revc_$(1)
+	cp $(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.spef $(WORK)/results/asap7/iqme/revc_$(1)/
+	$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=revc_$(1) RUN_SCRIPT=$(CURDIR)/eco/revc_round_$(1).tcl RUN_LOG_NAME_STEM=6_0_revc run
+	grep -q '^eco: after the repair' $(WORK)/logs/asap7/iqme/revc_$(1)/6_0_revc.log
+	test -s $(WORK)/results/asap7/iqme/revc_$(1)/6_1_fill.odb
+	cp $(WORK)/results/asap7/iqme/revc_$(1)/6_1_fill.sdc $(WORK)/results/asap7/iqme/revc_$(1)/6_final.sdc
+	$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=revc_$(1) do-6_report do-gds
+endef
+
+.PHONY: revc
+revc: $(REVC)/6_final.gds
+
 # Functional ECO 1 (eco/cross_width.patch). The patch is applied to a copy of
 # the frozen RTL, which synthesis maps with the flow's settings. Sign-off
 # proves each patched database against that netlist. eco/cross_width.tcl applies the netlist change that it
@@ -188,6 +211,7 @@ endef
 
 $(eval $(call fix_stage,fix_a,$(ECO),constraints/iqme_flow.sdc))
 $(eval $(call fix_stage,revb_2,$(WORK)/results/asap7/iqme/revb_1,constraints/iqme_b_flow.sdc))
+$(eval $(call revc_round,1,$(REVB)))
 
 .PHONY: fix-rtl fix-netlist fix-synth fix_a
 fix-rtl: $(FIX_RTL)/design.json
@@ -280,6 +304,29 @@ drc-review: fix_a revb fix-synth
 	$${PYTHON_EXE} scripts/drc_windows.py \
 		build/signoff/iqme_b-$(lastword $(REVB_ROUNDS)) $(foreach seed,$(DRC_SEEDS_B),build/review/drc_b_seed$(seed))
 
+# Setup slack by path class at SS with revision C's constraints: revision B's
+# delivered database, where revision C starts, and revision C's last round
+.PHONY: path-classes
+path-classes: revb revc
+	mkdir -p build/checks/path_classes
+	for revision in B C; do \
+		if [ $$revision = B ]; then results=$(REVB); else results=$(REVC); fi; \
+		IQME_LIBS="$$(ls $(NLDM)/asap7sc7p5t_*_*VT_SS_nldm_*.lib* $(NLDM)/fakeram*.lib)" \
+		IQME_ODB=$$results/6_final.odb IQME_SPEF=$$results/6_final.spef IQME_SDC=constraints/iqme_c_func.sdc \
+		IQME_OUT=build/checks/path_classes/$${revision}_at_C_SS.tsv \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/path_classes.tcl \
+		> build/checks/path_classes/$${revision}_at_C_SS.log 2>&1 || exit 1; \
+		echo "revision $$revision at 0.909 ns, SS:"; column -t -s '	' build/checks/path_classes/$${revision}_at_C_SS.tsv; \
+	done
+
+# The router's markers that functional ECO 1's route stage leaves to
+# sign-off on both revisions: the checker on the final databases with its
+# tile grid as routed and moved by 1 um, the merged shapes in the GDS, and the
+# DRC windows of sign-off's runs at each marker. Run it after make drc-review.
+.PHONY: route-markers
+route-markers: fix_a revb
+	NUM_CORES=$(NUM_CORES) bash scripts/route_markers/run.sh build build/review/route_markers
+
 # Scan shift through every chain of the final netlist
 scan-check: fix_a
 	bash tests/scan/run.sh $(FIX_A)/6_final.odb build/checks/scan
@@ -293,32 +340,38 @@ clock-check: fix_a
 vt-check: fix_a
 	IQME_ODB=$(FIX_A)/6_final.odb openroad -exit -no_init scripts/check_vt_share.tcl
 
-# Whole sign-off of both revisions as delivered (revision A with functional
-# ECO 1, revision B's last round) and the project's own checks
+# Whole sign-off of the three revisions as delivered (revision A with
+# functional ECO 1, the last rounds of revisions B and C) and the project's
+# own checks
 .PHONY: signoff
-signoff: fix_a revb fix-synth
-	NUM_CORES=$(NUM_CORES) IQME_REVB_ROUND='$(lastword $(REVB_ROUNDS))' bash scripts/signoff.sh
+signoff: fix_a revb revc fix-synth
+	NUM_CORES=$(NUM_CORES) IQME_REVB_ROUND='$(lastword $(REVB_ROUNDS))' IQME_REVC_ROUND='$(lastword $(REVC_ROUNDS))' \
+		bash scripts/signoff.sh
 
 # Hand-off views of each revision as delivered: GDS, netlist, abstract,
 # derated Liberty models and SPEF of each corner, and a stand-alone SDC of each
-# mode. Both get the functional ECO's patch and scripts, and B its rounds'
-# scripts, with the cells that each ECO touched.
+# mode. Every revision gets the functional ECO's patch and scripts, B and C
+# the round scripts that led to them, and all the cells that each ECO touched.
 HANDOFF := $(CURDIR)/build/handoff
 .PHONY: handoff
-handoff: fix_a revb
+handoff: fix_a revb revc
 	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(FIX_A) $(HANDOFF)/A constraints/iqme_func.sdc constraints/iqme_shift.sdc
 	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(REVB) $(HANDOFF)/B constraints/iqme_b_func.sdc constraints/iqme_b_shift.sdc
+	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(REVC) $(HANDOFF)/C constraints/iqme_c_func.sdc constraints/iqme_c_shift.sdc
 	IQME_ODB=$(FIX_A)/6_final.odb IQME_PINS=$(HANDOFF)/A/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
 	IQME_ODB=$(REVB)/6_final.odb IQME_PINS=$(HANDOFF)/B/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
+	IQME_ODB=$(REVC)/6_final.odb IQME_PINS=$(HANDOFF)/C/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
 	cmp $(HANDOFF)/A/iqme_pins.csv $(HANDOFF)/B/iqme_pins.csv
-	for revision in A B; do \
+	cmp $(HANDOFF)/A/iqme_pins.csv $(HANDOFF)/C/iqme_pins.csv
+	for revision in A B C; do \
 		mkdir -p $(HANDOFF)/$$revision/eco && \
 		cp eco/cross_width.patch eco/cross_width.tcl eco/cross_width_fix.sv eco/cross_width_fix.ys $(HANDOFF)/$$revision/eco/ || exit 1; \
 	done
 	cp $(foreach round,$(REVB_ROUNDS),$(wildcard eco/revb_round_$(round).tcl)) $(HANDOFF)/B/eco/
-	bash scripts/eco_rounds.sh $(WORK) '$(REVB_ROUNDS)' build/handoff-work/rounds > $(HANDOFF)/eco_rounds.csv
-	cp $(HANDOFF)/eco_rounds.csv $(HANDOFF)/A/eco/
-	cp $(HANDOFF)/eco_rounds.csv $(HANDOFF)/B/eco/
+	cp $(foreach round,$(REVB_ROUNDS),$(wildcard eco/revb_round_$(round).tcl)) \
+		$(foreach round,$(REVC_ROUNDS),eco/revc_round_$(round).tcl) $(HANDOFF)/C/eco/
+	bash scripts/eco_rounds.sh $(WORK) '$(REVB_ROUNDS)' build/handoff-work/rounds '$(REVC_ROUNDS)' > $(HANDOFF)/eco_rounds.csv
+	for revision in A B C; do cp $(HANDOFF)/eco_rounds.csv $(HANDOFF)/$$revision/eco/ || exit 1; done
 	$(MAKE) --no-print-directory check-models
 
 # Each revision's timing models against its flat database, port by port.
@@ -328,6 +381,8 @@ check-models:
 	status=0; \
 	NUM_CORES=$(NUM_CORES) bash scripts/check_models.sh $(HANDOFF)/A $(FIX_A) || status=1; \
 	NUM_CORES=$(NUM_CORES) bash scripts/check_models.sh $(HANDOFF)/B $(REVB) || status=1; \
+	NUM_CORES=$(NUM_CORES) bash scripts/check_models.sh $(HANDOFF)/C $(REVC) || status=1; \
 	cat $(HANDOFF)/A/model_check.csv > $(HANDOFF)/model_check.csv; \
 	tail -n +2 $(HANDOFF)/B/model_check.csv >> $(HANDOFF)/model_check.csv; \
+	tail -n +2 $(HANDOFF)/C/model_check.csv >> $(HANDOFF)/model_check.csv; \
 	exit $$status

@@ -55,3 +55,22 @@ iqme_b-2,setup_slack_ns,0.005153
 iqme_b-2,synth_cells,51223
 iqme_b-2,timed_endpoints,28406
 iqme_b-2,wire_length_um,320136
+iqme_c-1,bench_busy_cycles,12364
+iqme_c-1,bench_chirp_cycles,692
+iqme_c-1,bench_cycles,78781
+iqme_c-1,bench_lanes,3
+iqme_c-1,cell_area_um2,6856.48
+iqme_c-1,chirp_fill_cycles,9.33333
+iqme_c-1,core_area_um2,40450.8
+iqme_c-1,die_area_um2,42214.3
+iqme_c-1,eco_touched_cells,1156
+iqme_c-1,excepted_endpoints,504
+iqme_c-1,exceptions,7
+iqme_c-1,hold_slack_ns,0.005377
+iqme_c-1,max_delays_ns,10.909
+iqme_c-1,period_ns,0.909
+iqme_c-1,power_mw,75.3443
+iqme_c-1,setup_slack_ns,0.005047
+iqme_c-1,synth_cells,51223
+iqme_c-1,timed_endpoints,28406
+iqme_c-1,wire_length_um,320136

@@ -1,10 +1,12 @@
 #!/bin/bash
-# Cells that each ECO touched, measured against the database before it: eco_rounds.sh WORK "ROUNDS" OUT_DIR
+# Cells that each ECO touched, measured against the database before it:
+# eco_rounds.sh WORK "B_ROUNDS" OUT_DIR ["C_ROUNDS"]
 set -euo pipefail
 
 work="$1"
 rounds="$2"
 out="$3"
+c_rounds="${4:-}"
 results="$work/results/asap7/iqme"
 instances=52155
 mkdir -p "$out"
@@ -47,28 +49,49 @@ compare() {
 script_of() {
   case $1 in
     revb_1) echo eco/revb_round_1.tcl ;;
+    revc_*) echo "eco/revc_round_${1#revc_}.tcl" ;;
     revb_2 | fix_a) echo eco/cross_width.tcl ;;
     *) fail "no script known for $1" ;;
   esac
 }
 
-# Revision B's rounds from revision A's hold ECO database, then revision A's
-# functional ECO from the same database. The share counts B's rounds together.
-echo "revision,round,script,cells_resized,cells_added,cells_removed,cells_moved,nets_rerouted,touched_in_all,share_of_revision_a_pct"
+share() {
+  awk -v n="$1" -v all=$instances 'BEGIN { printf "%.2f", 100 * n / all }'
+}
+
+# Revision B's rounds from revision A's hold ECO database, then revision C's
+# rounds from B's last, then revision A's functional ECO from the same
+# database as B. touched_in_all adds up the rounds of B, and of B and C, so a
+# cell touched in two rounds counts twice. touched_against_a compares the
+# round's database with revision A's hold ECO database directly, as sign-off's
+# [frozen] check does, so such a cell counts once.
+echo "revision,round,script,cells_resized,cells_added,cells_removed,cells_moved,nets_rerouted,touched_in_all,share_of_revision_a_pct,touched_against_a"
 dump "$results/eco/6_final.odb" "$out/eco.txt"
 previous="$out/eco.txt"
 total=0
-for round in $rounds; do
-  dump "$results/revb_$round/6_final.odb" "$out/revb_$round.txt"
-  counts=$(compare "$previous" "$out/revb_$round.txt") || fail "cannot compare round $round with the database before it"
+
+# round REVISION VARIANT ROUND
+round() {
+  local revision="$1" variant="$2" number="$3"
+  dump "$results/$variant/6_final.odb" "$out/$variant.txt"
+  counts=$(compare "$previous" "$out/$variant.txt") || fail "cannot compare $variant with the database before it"
   read -r resized added removed moved rerouted <<< "$counts"
   total=$((total + resized + added + removed + moved))
-  echo "B,$round,$(script_of revb_$round),$resized,$added,$removed,$moved,$rerouted,$total,$(awk -v n=$total -v all=$instances 'BEGIN { printf "%.2f", 100 * n / all }')"
-  previous="$out/revb_$round.txt"
+  counts=$(compare "$out/eco.txt" "$out/$variant.txt") || fail "cannot compare $variant with revision A's database"
+  read -r a_resized a_added a_removed a_moved a_rerouted <<< "$counts"
+  echo "$revision,$number,$(script_of $variant),$resized,$added,$removed,$moved,$rerouted,$total,$(share $total),$((a_resized + a_added + a_removed + a_moved))"
+  previous="$out/$variant.txt"
+}
+
+for number in $rounds; do
+  round B "revb_$number" "$number"
+done
+for number in $c_rounds; do
+  round C "revc_$number" "$number"
 done
 
 dump "$results/fix_a/6_final.odb" "$out/fix_a.txt"
 counts=$(compare "$out/eco.txt" "$out/fix_a.txt") || fail "cannot compare revision A's functional ECO with the database before it"
 read -r resized added removed moved rerouted <<< "$counts"
 total=$((resized + added + removed + moved))
-echo "A,fix,$(script_of fix_a),$resized,$added,$removed,$moved,$rerouted,$total,$(awk -v n=$total -v all=$instances 'BEGIN { printf "%.2f", 100 * n / all }')"
+echo "A,fix,$(script_of fix_a),$resized,$added,$removed,$moved,$rerouted,$total,$(share $total),$total"

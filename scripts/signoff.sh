@@ -1,10 +1,11 @@
 #!/bin/bash
-# Full sign-off of both revisions: the signoff command, then the project's own checks
+# Full sign-off of the three revisions: the signoff command, then the project's own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow_results=build/flow/results/asap7/iqme
 round="${IQME_REVB_ROUND:-2}"
+c_round="${IQME_REVC_ROUND:-1}"
 threads="${NUM_CORES:-8}"
 
 passed=0
@@ -49,13 +50,13 @@ checks() {
     openroad -exit -no_init -threads "$threads" scripts/check_floorplan.tcl
 }
 
-# Revision A with functional ECO 1, and revision B's last round, each on its
-# own database. Earlier rounds keep the records of their own runs. The whole
-# runs go side by side and share the cores.
-tags=(iqme "iqme_b-$round")
-configs=(signoff/iqme.toml signoff/iqme_b.toml)
-settings=("results=$flow_results/fix_a" "round=$round")
-databases=("$flow_results/fix_a" "$flow_results/revb_$round")
+# Revision A with functional ECO 1, and the last rounds of revisions B and C,
+# each on its own database. Earlier rounds keep the records of their own runs.
+# The whole runs go side by side and share the cores.
+tags=(iqme "iqme_b-$round" "iqme_c-$c_round")
+configs=(signoff/iqme.toml signoff/iqme_b.toml signoff/iqme_c.toml)
+settings=("results=$flow_results/fix_a" "round=$round" "round=$c_round")
+databases=("$flow_results/fix_a" "$flow_results/revb_$round" "$flow_results/revc_$c_round")
 share=$(( threads / ${#tags[@]} > 2 ? threads / ${#tags[@]} : 2 ))
 
 pids=()

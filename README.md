@@ -29,6 +29,15 @@ The SRAMs have typical timing views only, so paths through them, their power and
 
 Open: no item. The pending list (`signoff/pending`) is empty, and every finding of the design review has its test or run (`doc/design_review.rst`). What sign-off and the project's checks did not cover is in the paragraph above and in `doc/verification.rst`.
 
+## Releases
+
+The repository carries branch `main`. Each release is the commit that records its clean-checkout sign-off run.
+
+| Version | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | f46e437 | r10, r11, r13 | Revision A at 0.980 ns and revision B at 0.943 ns signed off on the frozen RTL |
+| 1.0.1 | f4cbb0d | r16 | Functional ECO 1 (imaginary cross sums at their positive limit) on both revisions' routed databases |
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with targets, floorplan, power grid and clocking
