@@ -267,12 +267,15 @@ scan-en: fix_a
 	done; done
 
 # Slack inside the block and clock arrival at its sinks for several drivers on
-# clk, setup at SS and hold at FF, on both revisions as delivered
-clock-drive: fix_a revb
+# clk, setup at SS and hold at FF, on every revision as delivered
+clock-drive: fix_a revb revc
 	mkdir -p build/checks/clock_drive
-	for revision in A B; do for corner in SS FF; do \
-		if [ $$revision = A ]; then results=$(FIX_A); sdc=constraints/iqme_func.sdc; \
-		else results=$(REVB); sdc=constraints/iqme_b_func.sdc; fi; \
+	for revision in A B C; do for corner in SS FF; do \
+		case $$revision in \
+		A) results=$(FIX_A); sdc=constraints/iqme_func.sdc ;; \
+		B) results=$(REVB); sdc=constraints/iqme_b_func.sdc ;; \
+		C) results=$(REVC); sdc=constraints/iqme_c_func.sdc ;; \
+		esac; \
 		if [ $$corner = SS ]; then delay=max; else delay=min; fi; \
 		table=build/checks/clock_drive/$${revision}_$$corner.tsv; \
 		IQME_LIBS="$$(ls $(NLDM)/asap7sc7p5t_*_*VT_$${corner}_nldm_*.lib* $(NLDM)/fakeram*.lib)" \

@@ -1,12 +1,44 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with its own clock tree, in two revisions built from the same RTL. Revision A runs ``clk`` at 1.02 GHz (0.980 ns). Revision B runs it at 1.06 GHz (0.943 ns). Both carry functional ECO 1, which fixes the imaginary cross sums at their positive limit (``eco/cross_width.patch``): 194 cells in free sites and their nets, the same in both (192 cells of the patch's logic and 2 buffers on one of its nets that was over the slew limit). Revision B differs from A in the threshold voltage of the cells that its timing rounds swapped, so both have the same outline, pins, macros and clock tree. Four copies serve the SoC's 32 receive chains, each with its own range FFT stream, tap stream, frame strobe and interrupt, and all four on one register ring.
+The block is delivered as a hard macro with its own clock tree, in three revisions built from the same RTL. Revision A runs ``clk`` at 1.02 GHz (0.980 ns), revision B at 1.06 GHz (0.943 ns) and revision C at 1.10 GHz (0.909 ns). All three carry functional ECO 1, which fixes the imaginary cross sums at their positive limit (``eco/cross_width.patch``): 194 cells in free sites and their nets, the same in every revision (192 cells of the patch's logic and 2 buffers on one of its nets that was over the slew limit). Revision B differs from A in the threshold voltage of the cells that its timing rounds swapped, and revision C differs from B in the same way, so all three have the same outline, pins, macros, clock tree and wires outside functional ECO 1. Four copies serve the SoC's 32 receive chains, each with its own range FFT stream, tap stream, frame strobe and interrupt, and all four on one register ring.
+
+Revision C against revision B
+-----------------------------
+
+Revision C is revision B's delivered database with 886 cells swapped to a faster threshold voltage (round 1 of revision C, ``eco/revc_round_1.tcl``): 565 from LVT to SLVT, 318 from RVT to LVT and 3 from RVT to SLVT. Every swapped cell keeps its footprint and pins, so the outline, pins, abstract, macros, clock tree and wires are those of revision B. For the SoC the differences are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B
+     - Revision C
+   * - ``clk`` period and setup uncertainty
+     - 0.943 ns, 29.4 ps
+     - 0.909 ns, 27.3 ps
+   * - Port budgets outside the block
+     - 40%, 45% and 50% of 0.943 ns
+     - 40%, 45% and 50% of 0.909 ns (see Port budgets)
+   * - Worst setup and hold inside, sign-off
+     - +5.2 ps, +5.4 ps (run r16)
+     - +5.0 ps, +5.4 ps (run r20)
+   * - SLVT cells
+     - 128 (0.2%)
+     - 696 (1.3%)
+   * - Power on ``test=workload``
+     - 74.1 mW at 0.943 ns
+     - 75.3 mW at 0.909 ns
+   * - Static drop, VDD and VSS
+     - 0.81% and 0.86%
+     - 0.82% and 0.87%
+
+The ring, ``ring_clk`` and the shift mode, with their budgets, are the same in every revision.
 
 Views
 -----
 
-``make handoff`` writes the views of revision A into ``build/handoff/A/`` and those of revision B into ``build/handoff/B/``. Both come from ``scripts/handoff.sh`` on the final database of their revision (A after its hold ECO stage and functional ECO 1, B after its last round, which is functional ECO 1).
+``make handoff`` writes the views of each revision into ``build/handoff/A/``, ``build/handoff/B/`` and ``build/handoff/C/``. Each comes from ``scripts/handoff.sh`` on the final database of its revision (A after its hold ECO stage and functional ECO 1, B after its round 2, which is functional ECO 1, and C after its round 1).
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +62,7 @@ Views
    * - ``iqme_pins.csv``
      - every pin with its edge, layer and position
    * - ``eco/``
-     - the functional ECO's patch and scripts, B's round scripts, and ``eco_rounds.csv``, the cells that each ECO touched, measured against the database before it
+     - the functional ECO's patch and scripts, the round scripts that led to the revision (B's for B, B's and C's for C), and ``eco_rounds.csv``, the cells that each ECO touched, measured against the database before it and against revision A's
    * - ``model_check.csv``
      - each timing model against the flat database, port by port
 
@@ -179,7 +211,7 @@ Pins
 Clocks and resets
 -----------------
 
-``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 315.9 ps at SS with extracted parasitics, with a skew of 44.0 ps over every sink, the same in both delivered revisions (run r16), because the ECO rounds leave the tree alone. Before functional ECO 1 it was 315.7 ps and 43.8 ps (runs r10 and r11). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
+``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 315.9 ps at SS with extracted parasitics, with a skew of 44.0 ps over every sink, the same in every delivered revision (runs r16 and r20), because the ECO rounds leave the tree alone. Before functional ECO 1 it was 315.7 ps and 43.8 ps (runs r10 and r11). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
 
 These figures hold for the sign-off driver on ``clk``, a ``BUFx4_ASAP7_75t_R`` with a sharp input edge, which gives a slew of 24.5 ps at SS and 13.0 ps at FF at the input of the first clock buffer. A slower edge at the pin delays the whole tree, and the timing models do not follow it. The slack of paths inside the block does not change, because they share the root and trunk. Run r17 (``make clock-drive``) measured this on both revisions.
 
@@ -228,28 +260,35 @@ Each port delay is what the SoC's side of a path takes, counted from the mean cl
      - Delay outside the block
      - Revision A
      - Revision B
+     - Revision C
    * - ``fft_*`` inputs
      - input, 40% of ``clk``
      - 392 ps
      - 377.2 ps
+     - 363.6 ps
    * - ``frame_strobe``
      - input, 45% of ``clk``
      - 441 ps
      - 424.4 ps
+     - 409.1 ps
    * - ``tap_*`` outputs, ``tap_ready``
      - output and input, 50% of ``clk``
      - 490 ps
      - 471.5 ps
+     - 454.5 ps
    * - ``irq``
      - output, 45% of ``clk``
      - 441 ps
      - 424.4 ps
+     - 409.1 ps
    * - ``ring_*``
      - input and output, 4.5 ns on ``ring_clk``
      - 4.5 ns
      - 4.5 ns
+     - 4.5 ns
    * - ``scan_*``
      - input and output, 40% of the 10 ns tester period in ``shift``
+     - 4 ns
      - 4 ns
      - 4 ns
 
@@ -276,12 +315,15 @@ The supply pins are the M8 and M9 straps of the mesh, which the SoC's grid joins
    * - Figure (``test=workload``, sign-off)
      - Revision A
      - Revision B
+     - Revision C
    * - Power
      - 72.9 mW (run r10)
      - 74.1 mW (run r11)
+     - 75.3 mW (run r20)
    * - Static drop, VDD and VSS
      - 0.80% and 0.85% (run r10)
      - 0.81% and 0.86% (run r11)
+     - 0.82% and 0.87% (run r20)
 
 Estimates
 ---------

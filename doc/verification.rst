@@ -102,7 +102,7 @@ Four short scripts cover the targets that the sign-off command does not measure.
 Proved, simulated and not checked
 ---------------------------------
 
-The sign-off command proves some properties and samples others. The table gives the standing of each on the signed-off databases of revision A (run r10) and revision B (run r11), and on the delivered databases with functional ECO 1 (run r16), which all read the same except where a row names another run.
+The sign-off command proves some properties and samples others. The table gives the standing of each on the signed-off databases of revision A (run r10) and revision B (run r11), on the delivered databases with functional ECO 1 (run r16), and on revision C's (run r20), which all read the same except where a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -118,11 +118,11 @@ The sign-off command proves some properties and samples others. The table gives 
    * - Bench on the synthesized and final netlists (``gatesim``)
      - simulated, every bench run from random initial states and from all ones, without cell delays
    * - DRC of the GDS (``drc``)
-     - the kit's deck ran on 88 of the die's 437 windows in each sign-off, as the command draws them. Further draws with ``--seed`` (``make drc-review``, run r18) passed and raised this to 233 windows on revision A and 211 on B, so 204 and 226 windows were not checked by the deck. Markers in the rules that stock blocks also break are not judged
+     - the kit's deck ran on 88 of the die's 437 windows in each sign-off, as the command draws them. Further draws with ``--seed`` (``make drc-review``, run r18) passed and raised this to 233 windows on revision A and 211 on B, so 204 and 226 windows were not checked by the deck. Revision C has revision B's wires, and its sign-off ran the deck on 88 windows (run r20). Markers in the rules that stock blocks also break are not judged. The 11 markers that the router's checker leaves after functional ECO 1's route stage on each revision are pieces of one net judged without the wire that they merge with (run r21)
    * - LVS (``lvs``)
      - the kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no device was extracted. The SRAMs are taken as their LEF pins
    * - Timing of paths through the SRAMs, and SRAM power
-     - estimates, since the SRAMs have typical views only (a wider derate of 10% stands in for the corners)
+     - estimates, since the SRAMs have typical views only (a wider derate of 10% stands in for the corners). This includes the worst hold path of every revision, into the profile macros' write data, which is checked against the macros' typical 50 ps hold time
    * - Crossings (``crossings``)
      - structure only. Gray coding, pulse widths and data stability are left to the bench
 

@@ -196,3 +196,33 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 0 (233 / 211 of 437 windows)
      - -
      - -
+   * - r19 revision B's delivered database timed at revision C's 0.909 ns, by path class (own script)
+     - c2abac8 (databases)
+     - probe of the final database
+     - -26.7
+     - -3,890.2
+     - +5.4
+     - -
+     - -
+     - -
+     - -
+   * - r20 revision C round 1, 889 threshold-voltage swaps, and its sign-off ``iqme_c-1`` (sign-off's figures)
+     - 0d5d096
+     - sign-off, PASS
+     - +5.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,856
+     - 52,349
+   * - r21 router markers left by functional ECO 1's route stage, on r16's databases of revisions A and B (own scripts)
+     - c2abac8 (databases)
+     - probe of the final databases
+     - -
+     - -
+     - -
+     - -
+     - 11 markers each, none a violation
+     - -
+     - -

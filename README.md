@@ -1,31 +1,31 @@
 # iqme
 
-iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW radar and keeps eight complex correction taps per chain. Every chirp it captures the 512-bin range spectra of the eight chains, correlates each bin with its mirror bin in three lanes, and accumulates the cross products and powers per chain and subband over a frame. At frame end a solver turns the sums into coefficients, projects them onto the taps through a programmable matrix and blends them into the previous taps. Four copies serve the SoC's 32 receive chains. The block is one flat level in ASAP7 with 12 SRAM macros, built with OpenROAD-flow-scripts, for 1.02 GHz (revision A, RTL frozen) and 1.06 GHz (revision B, by timing ECO rounds on revision A's routed database).
+iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW radar and keeps eight complex correction taps per chain. Every chirp it captures the 512-bin range spectra of the eight chains, correlates each bin with its mirror bin in three lanes, and accumulates the cross products and powers per chain and subband over a frame. At frame end a solver turns the sums into coefficients, projects them onto the taps through a programmable matrix and blends them into the previous taps. Four copies serve the SoC's 32 receive chains. The block is one flat level in ASAP7 with 12 SRAM macros, built with OpenROAD-flow-scripts, for 1.02 GHz (revision A, RTL frozen), 1.06 GHz (revision B, by timing ECO rounds on revision A's routed database) and 1.10 GHz (revision C, by a further round on revision B's).
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
-**Status: release 1.0.1 (tag `v1.0.1`): both patched revisions signed off (`SIGNOFF PASS`) from a clean checkout, run r16.** A new bench run, a frame of 1,024 full-scale chirps, found that the frozen RTL wraps the imaginary cross sums at their positive limit (+2^23 for a pair, +2^26 for a subband, where all four rounded values are -2048), so every tap of such a frame was wrong. Functional ECO 1 fixes it on both revisions' routed databases (runs r12, r14, r15). The RTL change is `eco/cross_width.patch`, applied to a copy of the frozen RTL, on which the bench, coverage and mutants pass. The netlist change is 194 cells placed in free sites, with only their nets and 27 neighbouring nets routed again. A clean-checkout `make signoff` of commit 0da6f22 (run r14) failed routing and DRC at 39 places in the patch's area, which the router had not reported; the route stage now finds them with the router's checker and routes around them (run r15). A clean clone of commit c2abac8, with the locked limits beside it, rebuilt both revisions and the functional ECO from an empty `build/` and gave `SIGNOFF PASS` on both with `lock` checked, every project check and the timing-model check passing, and the same figures as run r15; `signoff run --release` on those databases passed for both (30 passed each) (run r16). The tagged commit differs from c2abac8 only in the text that records this run (`runs/`, this README and `doc/`); the flow's inputs and `runs/signoff.csv` are the same.
+**Status: release 1.1 adds revision C, 1.10 GHz, signed off (`SIGNOFF PASS iqme_c-1`, run r20) by one round of threshold-voltage swaps on revision B's delivered database.** Revisions A and B are those of release 1.0.1, signed off from a clean checkout (run r16). Revision C's round 1 (`eco/revc_round_1.tcl`) swapped 886 cells to a faster threshold voltage with no change to any wire, which took the worst setup slack at 0.909 ns from -26.7 ps (run r19) to +5.0 ps. Over all rounds since revision A's freeze, 1,156 of revision A's 52,155 instances differ from A's database, against a budget of 2,607. The specification's section on revision C gives its budgets and the path classes it closed, and review rows G1 to G12 the faults that its review found in that plan.
 
-**RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds both released databases. Functional ECO 1 is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and both revisions as patched implement that copy. Revision B's round 1 changes no RTL.
+**RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds every released database. Functional ECO 1 fixes the imaginary cross sums at their positive limit. It is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and every revision as patched implements that copy. The timing rounds of revisions B and C change no RTL.
 
-The table gives the sign-off figures of both revisions as delivered, with functional ECO 1, from the clean-checkout run r16 of commit c2abac8 (the same figures as run r15). Release 1.0's figures on the frozen RTL (runs r10, r11 and r13) were +24.4 ps setup for A and +5.0 ps for B, with the same hold, clock tree and outline.
+The table gives the sign-off figures of the three revisions as delivered. Revisions A and B come from the clean-checkout run r16, revision C from run r20.
 
-| Target (the specification's) | Revision A | Revision B | Run | State |
-|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B) | +5.1 ps setup at 0.980 ns | +5.2 ps setup at 0.943 ns | r16 | met |
-| Hold at SS and FF | +5.4 ps | +5.4 ps | r16 | met |
-| ECO rounds touch at most 5% of revision A's 52,155 instances | | 276 cells (0.53%) in two rounds | r16 | met |
-| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | r16 | met |
-| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 44.0 ps, 315.9 ps (own script) | 44.0 ps, 315.9 ps (own script) | r16 | met |
-| SLVT at most 28% of cells | 0.2% (own script) | 0.2% (own script) | r16 | met |
-| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | r16 | met |
-| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | same wires | r16 | met |
-| Static IR drop at most 3% per rail | 0.80% VDD, 0.85% VSS | 0.81% VDD, 0.86% VSS | r16 | met |
-| Power on `test=workload` (estimate) | 72.9 mW | 74.1 mW | r16 | reported |
-| Fill at most 32 cycles over 2,048 / LANES per chirp | 9.3 cycles (LANES = 3) | same RTL | bench `test=workload` | met |
-| About 47,000 placed cells (ceiling 94,000) | 47,907 without buffers and ties, 52,155 in all | same cells | r07 | met |
+| Target (the specification's) | Revision A | Revision B | Revision C | Run | State |
+|---|---|---|---|---|---|
+| Main clock at SS, 0.63 V, 100 C: 1.02 GHz (A), 1.06 GHz (B), 1.10 GHz (C) | +5.1 ps setup at 0.980 ns | +5.2 ps setup at 0.943 ns | +5.0 ps setup at 0.909 ns | r16, r20 | met |
+| Hold at SS and FF | +5.4 ps | +5.4 ps | +5.4 ps | r16, r20 | met |
+| ECO rounds touch at most 5% of revision A's 52,155 instances | | 276 cells (0.53%) in two rounds | 1,156 cells (2.22%) in three rounds | r16, r20 | met |
+| Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | met at SS, TT and FF | r16, r20 | met |
+| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 44.0 ps, 315.9 ps (own script) | 44.0 ps, 315.9 ps (own script) | 44.0 ps, 315.9 ps (own script) | r16, r20 | met |
+| SLVT at most 28% of cells | 0.2% (own script) | 0.2% (own script) | 1.3% (own script) | r16, r20 | met |
+| Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | same outline | r16, r20 | met |
+| Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | same wires | same wires | r16, r20 | met |
+| Static IR drop at most 3% per rail | 0.80% VDD, 0.85% VSS | 0.81% VDD, 0.86% VSS | 0.82% VDD, 0.87% VSS | r16, r20 | met |
+| Power on `test=workload` (estimate) | 72.9 mW | 74.1 mW | 75.3 mW | r16, r20 | reported |
+| Fill at most 32 cycles over 2,048 / LANES per chirp | 9.3 cycles (LANES = 3) | same RTL | same RTL | bench `test=workload` | met |
+| About 47,000 placed cells (ceiling 94,000) | 47,907 without buffers and ties, 52,155 in all | same cells | same cells | r07 | met |
 
-The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved each final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them. Further draws (`make drc-review`, run r18) passed and brought this to 233 windows on revision A and 211 on B, so 204 and 226 windows were not checked by the deck. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
+The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved each final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them. Further draws (`make drc-review`, run r18) passed and brought this to 233 windows on revision A and 211 on B, so 204 and 226 windows were not checked by the deck. Revision C has revision B's wires. Functional ECO 1's route stage leaves 11 markers of the router's checker on each database, which sign-off does not report. Run r21 (`make route-markers`) shows that each is a piece of one net judged without the wire that it merges with, at an edge of the checker's tiles. Current density and dynamic voltage drop are checked by nothing. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
 
 Open: no item. The pending list (`signoff/pending`) is empty, and every finding of the design review has its test or run (`doc/design_review.rst`). What sign-off and the project's checks did not cover is in the paragraph above and in `doc/verification.rst`.
 
