@@ -163,7 +163,7 @@ A reading of release 1.0 (README, verification page, integration notes, hand-off
      - Revision C's swaps make flops and data cells faster at FF as well (LVT to SLVT about 5 ps per flop at FF, 14 ps at SS), and a swapped scan flop has a larger hold requirement at its scan input. The plan named only hold at FF on one path, and not hold at SS or the shift paths.
      - high
      - The plan now states that the round undoes any swap that takes the worst hold slack of the flow's two corners (SS and FF), with ``scan_en`` left free so that the shift paths count, below +5 ps. No clock buffer or clock gate is swapped.
-     - Run r20: hold +5.4 ps in the flow's timer after 889 swaps, and sign-off's hold in both modes at SS, TT and FF on revision C's database (+5.4 ps at FF, +26.0 ps at SS)
+     - Run r20: hold +5.4 ps in the flow's timer after 889 swaps, none of them on a flop, and sign-off's hold in both modes at SS, TT and FF on revision C's database (+5.4 ps at FF, +26.0 ps at SS)
    * - G2
      - The sums macros' 10% derate is unsupported, since the kit's cells are 1.3 to 1.4 times slower at SS than at TT, and the plan derated the macro's clock-to-output but not its setup time.
      - medium
@@ -183,7 +183,7 @@ A reading of release 1.0 (README, verification page, integration notes, hand-off
      - The plan's 0.9% static IR drop did not follow from its own grid estimate (about 1.1% of the supply), and named no measured figure.
      - medium
      - The plan now scales revision B's measured 0.86% (run r16) and leaves the figure to sign-off's IR check at revision C's power.
-     - Run r20: sign-off's ``ir`` check on revision C's database
+     - Run r20: sign-off's ``ir`` check on revision C's database, 0.82% on VDD and 0.87% on VSS
    * - G6
      - The plan's picture of a failing path (18 to 22 stages of 30 to 35 ps) gives 540 to 770 ps of logic, which does not fit a path that fails by 26.7 ps, so the count of swaps per path rested on wrong numbers.
      - medium
@@ -208,7 +208,7 @@ A reading of release 1.0 (README, verification page, integration notes, hand-off
      - The plan gave the power growth as 3.6%, while 0.943 / 0.909 is 3.7%.
      - low
      - Corrected. Power is measured on the workload at 0.909 ns.
-     - Run r20: sign-off's ``power`` check
+     - Run r20: sign-off's ``power`` check, 75.3 mW at 0.909 ns against revision B's 74.1 mW at 0.943 ns
    * - G11
      - A swapped flop changes the load on its clock pin, so the clock tree's figures could not simply be carried over from revision B.
      - low

@@ -206,7 +206,7 @@ Pins
      - ``VDD`` and ``VSS`` straps of the M8 and M9 mesh
      - M8, M9
 
-``iqme_pins.csv`` gives the exact position of each pin, and it is the same for both revisions.
+``iqme_pins.csv`` gives the exact position of each pin, and it is the same for every revision (``make handoff`` compares them).
 
 Clocks and resets
 -----------------
@@ -333,4 +333,4 @@ The SRAMs have typical views only. Every figure that includes them is an estimat
 Rebuilding
 ----------
 
-``make`` rebuilds both released databases from the committed files into ``build/``: revision A from synthesis through routing and its hold ECO stage (``flow/eco.tcl``), then revision B's round 1 (``eco/revb_round_1.tcl``) on A's final database. It then applies functional ECO 1 to both: the patch to a copy of the RTL (``make fix-rtl``), whose synthesis (``make fix-synth``) is the netlist that sign-off proves the patched databases against, and the netlist change to A's database (``make fix_a``) and to B's round 1 database as B's round 2. A stage reruns only when the content of its inputs changes. ``make eco`` stops at released revision A and ``make revb`` builds revision B with both rounds. ``make signoff`` signs off both, and ``make handoff`` writes the views above.
+``make`` rebuilds every released database from the committed files into ``build/``: revision A from synthesis through routing and its hold ECO stage (``flow/eco.tcl``), then revision B's round 1 (``eco/revb_round_1.tcl``) on A's final database. It then applies functional ECO 1 to both: the patch to a copy of the RTL (``make fix-rtl``), whose synthesis (``make fix-synth``) is the netlist that sign-off proves the patched databases against, and the netlist change to A's database (``make fix_a``) and to B's round 1 database as B's round 2. Revision C's round 1 (``eco/revc_round_1.tcl``) then runs on B's round 2 database. A stage reruns only when the content of its inputs changes. ``make eco`` stops at released revision A, ``make revb`` builds revision B with both rounds and ``make revc`` revision C. ``make signoff`` signs off all three, and ``make handoff`` writes the views above.

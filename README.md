@@ -64,4 +64,4 @@ This applies functional ECO 1 to a copy of the RTL (`make fix-rtl`) and runs `si
 
 ## Building
 
-`make` rebuilds both released databases from the committed files into `build/`: revision A from synthesis through routing, GDS and its hold ECO stage (`flow/eco.tcl`), then revision B's round 1 (`eco/revb_round_1.tcl`) on A's final database. It then applies functional ECO 1 to both (`eco/cross_width.tcl`, `eco/route_nets.py` with `eco/check_routes.py`, `eco/cross_width_finish.tcl`), as `fix_a` for revision A and as round 2 of revision B, and synthesizes the patched RTL (`make fix-synth`), against which sign-off proves both. A stage reruns only when the content of its inputs changes. Revision A takes about 2 h 20 min on 8 threads, with a peak of 23 GB in detailed routing, revision B's round 1 about 10 minutes more, and the functional ECO about 35 minutes for each revision on the machine of run r12. On the machine of run r14, both revisions and the functional ECO took 1 h 33 min with two stages side by side; in run r16, one `make` without `-j` took 2 h 54 min for them and 34 minutes more for the sign-off of both. `make signoff` runs the whole sign-off command on both revisions as delivered (`signoff/iqme.toml`, `signoff/iqme_b.toml` for the last round) and the project's own checks on both databases (four-state simulation, scan shift through every chain, clock skew and insertion delay, SLVT share, floorplan), and passes only when both give `SIGNOFF PASS`. `make handoff` writes the views of each revision for chip integration into `build/handoff/A` and `build/handoff/B`, and checks the timing models against the flat databases (`doc/integration.rst`). Never run two `make` commands in one checkout at once: their stage stamps race, and one of them may rebuild from synthesis.
+`make` rebuilds every released database from the committed files into `build/`: revision A from synthesis through routing, GDS and its hold ECO stage (`flow/eco.tcl`), then revision B's round 1 (`eco/revb_round_1.tcl`) on A's final database. It then applies functional ECO 1 to both (`eco/cross_width.tcl`, `eco/route_nets.py` with `eco/check_routes.py`, `eco/cross_width_finish.tcl`), as `fix_a` for revision A and as round 2 of revision B, runs revision C's round 1 (`eco/revc_round_1.tcl`) on B's round 2, and synthesizes the patched RTL (`make fix-synth`), against which sign-off proves every revision. A stage reruns only when the content of its inputs changes. In run r16, one `make` without `-j` on 8 threads took 2 h 54 min for revisions A and B with the functional ECO, and revision C's round 1 takes about 16 minutes more (run r20). `make signoff` runs the whole sign-off command on the three revisions as delivered (`signoff/iqme.toml`, `signoff/iqme_b.toml` and `signoff/iqme_c.toml` for the last rounds) and the project's own checks on each database (four-state simulation, scan shift through every chain, clock skew and insertion delay, SLVT share, floorplan), and passes only when all three give `SIGNOFF PASS`. `make handoff` writes the views of each revision for chip integration into `build/handoff/A`, `B` and `C`, and checks the timing models against the flat databases (`doc/integration.rst`). `make path-classes` times revisions B and C at 0.909 ns by path class. Never run two `make` commands in one checkout at once: their stage stamps race, and one of them may rebuild from synthesis.
