@@ -117,7 +117,7 @@ The model must be written before anything else in its session times the design. 
 
 ``make check-models`` compares each model with the flat database (``scripts/check_models.sh``, run by ``make handoff`` too). For each revision, mode and corner, it times the final database with its SPEF, the corner's Liberty and the hand-off SDC of the mode, and a wrapper netlist that instantiates ``iqme`` with every port brought straight out, with the two models of the corner and the same SDC. In the wrapper, a port delay that counts from a reference pin counts from the clock port instead, with the pin's arrival on the flat database added (late for max delays, early for min delays), and the commands on inner pins are left out. Every port's worst setup and hold slack must then agree within 10 ps, because the largest error of the model format itself is the 8.2 ps of the ``ring_clk`` pin driven as one lumped load, while leaving out the derates moves 437 of the 460 port slacks at FF by more than that. A port with a path on one side only, or a missing file, fails the check. ``rst_n`` and ``ring_rst_n`` are bounded only by ``set_max_delay`` to their synchronizers, which the model cannot carry, so they are listed and left out.
 
-The table gives the check on release 1.0's databases (revision A's hold ECO database and revision B's round 1). On the databases with functional ECO 1 of run r14 (commit 0da6f22, before the routing fix of D6 in the review), it passed on both revisions, both modes and both corners with 230 ports each, and its largest differences were 8.18 ps at SS (``ring_out_data[2]`` setup) and 4.93 ps at FF (``ring_out_data[0]`` setup). On the signed-off databases of run r15 they were 8.19 ps and 4.93 ps (``ring_out_data[1]``), again on both revisions, and the same in the clean-checkout run r16 of release 1.0.1.
+The table gives the check on release 1.0's databases (revision A's hold ECO database and revision B's round 1). On the databases with functional ECO 1 of run r14 (commit 0da6f22, before the routing fix of D6 in the review), it passed on both revisions, both modes and both corners with 230 ports each, and its largest differences were 8.18 ps at SS (``ring_out_data[2]`` setup) and 4.93 ps at FF (``ring_out_data[0]`` setup). On the signed-off databases of run r15 they were 8.19 ps and 4.93 ps (``ring_out_data[1]``), again on both revisions, and the same in the clean-checkout run r16 of release 1.0.1. On revision C's database it passed in both modes and both corners with the same largest differences, 8.19 ps at SS (``ring_out_data[2]`` setup) and 4.93 ps at FF (``ring_out_data[1]`` setup), because no swap lies on a ring path (``make handoff`` on the database of run r20).
 
 .. list-table::
    :header-rows: 1
