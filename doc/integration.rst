@@ -213,7 +213,7 @@ Clocks and resets
 
 ``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 315.9 ps at SS with extracted parasitics, with a skew of 44.0 ps over every sink, the same in every delivered revision (runs r16 and r20), because the ECO rounds leave the tree alone. Before functional ECO 1 it was 315.7 ps and 43.8 ps (runs r10 and r11). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
 
-These figures hold for the sign-off driver on ``clk``, a ``BUFx4_ASAP7_75t_R`` with a sharp input edge, which gives a slew of 24.5 ps at SS and 13.0 ps at FF at the input of the first clock buffer. A slower edge at the pin delays the whole tree, and the timing models do not follow it. The slack of paths inside the block does not change, because they share the root and trunk. Run r17 (``make clock-drive``) measured this on both revisions.
+These figures hold for the sign-off driver on ``clk``, a ``BUFx4_ASAP7_75t_R`` with a sharp input edge, which gives a slew of 24.5 ps at SS and 13.0 ps at FF at the input of the first clock buffer. A slower edge at the pin delays the whole tree, and the timing models do not follow it. The slack of paths inside the block does not change, because they share the root and trunk. Run r17 (``make clock-drive``) measured this on revisions A and B, and the same command on revision C's database of run r20 gave the same arrivals, +5.05 ps setup and +5.38 ps hold for every driver.
 
 .. list-table::
    :header-rows: 1
@@ -221,27 +221,27 @@ These figures hold for the sign-off driver on ``clk``, a ``BUFx4_ASAP7_75t_R`` w
    * - Driver on ``clk``, edge into it
      - Slew at SS
      - Latest sink at SS
-     - Worst setup inside, A / B
+     - Worst setup inside, A / B / C
      - Worst hold inside at FF
    * - ``BUFx12f_ASAP7_75t_R``, 0 ps
      - 12.0 ps
      - 307.1 ps
-     - +5.06 / +5.15 ps
+     - +5.06 / +5.15 / +5.05 ps
      - +5.38 ps
    * - ``BUFx4_ASAP7_75t_R``, 0 ps (sign-off)
      - 24.5 ps
      - 315.9 ps
-     - +5.06 / +5.15 ps
+     - +5.06 / +5.15 / +5.05 ps
      - +5.38 ps
    * - ``BUFx2_ASAP7_75t_R``, 100 ps
      - 35.6 ps
      - 325.3 ps
-     - +5.06 / +5.15 ps
+     - +5.06 / +5.15 / +5.05 ps
      - +5.38 ps
    * - ``HB1xp67_ASAP7_75t_R``, 100 ps
      - 88.5 ps
      - 359.2 ps
-     - +5.06 / +5.15 ps
+     - +5.06 / +5.15 / +5.05 ps
      - +5.38 ps
 
 The SoC must therefore bring ``clk`` to the pin with at most the sign-off slew, or add the later arrival to the models' clock arcs when it times the ports. At 88.5 ps the tree is 43 ps later and misses the specification's 350 ps.
