@@ -60,7 +60,7 @@ The machine image provides these, and `.ci/run` fails if one is missing:
 make ci
 ```
 
-This applies functional ECO 1 to a copy of the RTL (`make fix-rtl`) and runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage` on it, the flow through global placement with `signoff run --early` and the floorplan and scan check on the placed database, the four-state X check, the prefetch check and the counter limits (`make counters`), all side by side. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. `.ci/run` on a clean checkout of commit c2abac8 with an empty HOME gave `ci: 7 passed, 0 failed in 651 s` (11 minutes, with a build running beside it, run r16), against an aim of 20 minutes.
+This applies functional ECO 1 to a copy of the RTL (`make fix-rtl`) and runs `signoff run signoff/iqme.toml --only lock,design,bench,mutants,coverage` on it, the flow through global placement with `signoff run --early` and the floorplan and scan check on the placed database, the four-state X check, the prefetch check and the counter limits (`make counters`), all side by side. It ends with a line `ci: N passed, N failed`. CI runs it through `.ci/run`. `.ci/run` on a clean checkout of commit 8a09eb4 with an empty HOME gave `ci: 7 passed, 0 failed in 1063 s` (18 minutes, with the release build of run r22 running beside it), against an aim of 20 minutes. On commit c2abac8 it took 651 s (run r16).
 
 ## Building
 
