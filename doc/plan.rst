@@ -382,3 +382,5 @@ The swaps change little else:
 * Power grows with the clock by 3.7% (0.943 / 0.909), and the added SLVT leakage is small against the dynamic power, so about 77 mW is expected against revision B's 74.1 mW (run r16).
 * Static IR drop grows in proportion, from revision B's 0.86% (run r16) to about 0.9% against 3%.
 * The clock tree is untouched. A swapped flop changes its clock pin's load by about 0.01 fF, so skew and insertion delay are measured again on the round's database.
+
+Round 1 was enough. Its database passed sign-off with +5.0 ps setup at 0.909 ns and +5.4 ps hold, 1,156 instances touched since revision A, 1.3% SLVT, 75.3 mW and 0.87% static drop (run r20), so no second round was made.
