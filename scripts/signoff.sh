@@ -52,15 +52,21 @@ checks() {
 
 # Revision A with functional ECO 1, and the last rounds of revisions B and C,
 # each on its own database. Earlier rounds keep the records of their own runs.
-# The whole runs go side by side and share the cores.
+# Two whole runs go side by side and share the cores. With three at once the
+# kernel stopped one routing check for memory (9.5 GB), so the third waits
+# for the first to end.
 tags=(iqme "iqme_b-$round" "iqme_c-$c_round")
 configs=(signoff/iqme.toml signoff/iqme_b.toml signoff/iqme_c.toml)
 settings=("results=$flow_results/fix_a" "round=$round" "round=$c_round")
 databases=("$flow_results/fix_a" "$flow_results/revb_$round" "$flow_results/revc_$c_round")
-share=$(( threads / ${#tags[@]} > 2 ? threads / ${#tags[@]} : 2 ))
+side_by_side=2
+share=$(( threads / side_by_side > 2 ? threads / side_by_side : 2 ))
 
 pids=()
 for index in "${!tags[@]}"; do
+  if [ "$index" -ge "$side_by_side" ]; then
+    wait "${pids[$((index - side_by_side))]}"
+  fi
   whole_run "${configs[$index]}" "${settings[$index]}" "build/signoff/${tags[$index]}" "$share" &
   pids+=($!)
 done
