@@ -226,3 +226,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 11 markers each, none a violation
      - -
      - -
+   * - r22 release 1.1 rebuilt from a clean checkout, whole sign-off, release bars and hand-off of the three revisions (sign-off's figures, A / B / C)
+     - 0d5d096
+     - sign-off, PASS
+     - +5.1 / +5.2 / +5.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,856
+     - 52,349

@@ -4,11 +4,11 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
-**Status: release 1.1 adds revision C, 1.10 GHz, signed off (`SIGNOFF PASS iqme_c-1`, run r20) by one round of threshold-voltage swaps on revision B's delivered database.** Revisions A and B are those of release 1.0.1, signed off from a clean checkout (run r16). Revision C's round 1 (`eco/revc_round_1.tcl`) swapped 886 cells to a faster threshold voltage with no change to any wire, which took the worst setup slack at 0.909 ns from -26.7 ps (run r19) to +5.0 ps. Over all rounds since revision A's freeze, 1,156 of revision A's 52,155 instances differ from A's database, against a budget of 2,607. The specification's section on revision C gives its budgets and the path classes it closed, and review rows G1 to G12 the faults that its review found in that plan.
+**Status: release 1.1 adds revision C, 1.10 GHz, signed off (`SIGNOFF PASS iqme_c-1`, run r20) by one round of threshold-voltage swaps on revision B's delivered database.** Revisions A and B are those of release 1.0.1. A clean checkout with the locked limits beside it rebuilt all three revisions, signed each off and passed each one's release bars (run r22). Its `make signoff` ran the three whole runs side by side and the kernel stopped revision A's for memory, so that run was repeated alone, and `make signoff` now runs two at a time. Revision C's round 1 (`eco/revc_round_1.tcl`) swapped 886 cells to a faster threshold voltage with no change to any wire, which took the worst setup slack at 0.909 ns from -26.7 ps (run r19) to +5.0 ps. Over all rounds since revision A's freeze, 1,156 of revision A's 52,155 instances differ from A's database, against a budget of 2,607. The specification's section on revision C gives its budgets and the path classes it closed, and review rows G1 to G12 the faults that its review found in that plan.
 
 **RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds every released database. Functional ECO 1 fixes the imaginary cross sums at their positive limit. It is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and every revision as patched implements that copy. The timing rounds of revisions B and C change no RTL.
 
-The table gives the sign-off figures of the three revisions as delivered. Revisions A and B come from the clean-checkout run r16, revision C from run r20.
+The table gives the sign-off figures of the three revisions as delivered. The clean-checkout build of release 1.1 (run r22) repeated every database and figure of runs r16 (revisions A and B) and r20 (revision C), and the table names those runs.
 
 | Target (the specification's) | Revision A | Revision B | Revision C | Run | State |
 |---|---|---|---|---|---|
@@ -37,6 +37,7 @@ The repository carries branch `main`. Each release is the commit that records it
 |---|---|---|---|
 | 1.0 | f46e437 | r10, r11, r13 | Revision A at 0.980 ns and revision B at 0.943 ns signed off on the frozen RTL |
 | 1.0.1 | f4cbb0d | r16 | Functional ECO 1 (imaginary cross sums at their positive limit) on both revisions' routed databases |
+| 1.1 | the commit that records run r22 | r20, r22 | Revision C at 0.909 ns by threshold-voltage swaps on revision B's database, its hand-off views, and the route markers of functional ECO 1 explained (run r21) |
 
 ## Documents
 
