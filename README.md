@@ -27,7 +27,7 @@ The table gives the sign-off figures of the three revisions as delivered. The cl
 
 The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved each final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them. Further draws (`make drc-review`, run r18) passed and brought this to 233 windows on revision A and 211 on B, so 204 and 226 windows were not checked by the deck. Revision C has revision B's wires. Functional ECO 1's route stage leaves 11 markers of the router's checker on each database, which sign-off does not report. Run r21 (`make route-markers`) shows that each is a piece of one net judged without the wire that it merges with, at an edge of the checker's tiles. Current density and dynamic voltage drop are checked by nothing. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
 
-Open: no item. The pending list (`signoff/pending`) is empty, and every finding of the design review has its test or run (`doc/design_review.rst`). What sign-off and the project's checks did not cover is in the paragraph above and in `doc/verification.rst`.
+Open: no item. The pending list (`signoff/pending`) is empty, and every finding of the design review has its test or run (`doc/design_review.rst`). What sign-off and the project's checks did not cover is in the paragraph above and in `doc/verification.rst`. The version of `make signoff` that runs two whole runs at a time has not yet run end to end (run r22).
 
 ## Releases
 
