@@ -14,7 +14,7 @@ The build did not go straight through, and the record keeps each stop:
              error rules: openroad exited with -9
      SIGNOFF FAIL iqme (not signed off): 28 passed; failed: routing
 
-  Revision A's whole run was repeated alone with the same command as in ``scripts/signoff.sh`` (below), beside revision B's release run. ``scripts/signoff.sh`` now runs at most two whole runs side by side. That version of the script has not yet run end to end.
+  Revision A's whole run was repeated alone with the same command as in ``scripts/signoff.sh`` (below), beside revision B's release run. ``scripts/signoff.sh`` now runs at most two whole runs side by side. After the release bars, ``make NUM_CORES=15 signoff`` ran again in the same clone at commit 593dc88 with that script: ``SIGNOFF PASS`` on all three revisions, ``failed steps: none``, ``signoff: 19 passed, 0 failed``, in about 45 minutes.
 
 Every database came out the same as in the working build: the final netlists of ``fix_a``, ``revb_1``, ``revb_2`` and ``revc_1`` and revision B's final DEF have the same checksums as those of run r16 and run r20, functional ECO 1's route stage took nine router runs on both revisions and left the same 11 markers, and revision C's round made the same 889 swaps.
 
@@ -46,4 +46,4 @@ Sign-off wrote its figures into ``runs/signoff.csv`` under ``iqme``, ``iqme_b-2`
 
 Times on this machine, on 8 threads: revision A from synthesis through routing and its hold ECO stage about 1 h 10 min of stage time (its routing 33 minutes), functional ECO 1 on revision A 63 minutes beside revision B's round 1 (7 minutes), functional ECO 1 as round 2 of revision B (60 minutes) and revision C's round 1 (15 minutes), and the whole sign-off 27 minutes with all stages up to date.
 
-Not run: ``make signoff`` with the script that runs two whole runs at a time, and ``make drc-review`` and ``make route-markers`` on this build, whose databases are the same as those of runs r18 and r21.
+Not run: ``make drc-review`` and ``make route-markers`` on this build, whose databases are the same as those of runs r18 and r21.

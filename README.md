@@ -4,7 +4,7 @@ iqme estimates the quadrature (IQ) mismatch of eight receive chains of an FMCW r
 
 <img src="runs/iqme_layout.png" alt="Routed layout: SRAM columns, spines and signal wires from M3 up" width="360">
 
-**Status: release 1.1 adds revision C, 1.10 GHz, signed off (`SIGNOFF PASS iqme_c-1`, run r20) by one round of threshold-voltage swaps on revision B's delivered database.** Revisions A and B are those of release 1.0.1. A clean checkout with the locked limits beside it rebuilt all three revisions, signed each off and passed each one's release bars (run r22). Its `make signoff` ran the three whole runs side by side and the kernel stopped revision A's for memory, so that run was repeated alone, and `make signoff` now runs two at a time. Revision C's round 1 (`eco/revc_round_1.tcl`) swapped 886 cells to a faster threshold voltage with no change to any wire, which took the worst setup slack at 0.909 ns from -26.7 ps (run r19) to +5.0 ps. Over all rounds since revision A's freeze, 1,156 of revision A's 52,155 instances differ from A's database, against a budget of 2,607. The specification's section on revision C gives its budgets and the path classes it closed, and review rows G1 to G12 the faults that its review found in that plan.
+**Status: release 1.1 adds revision C, 1.10 GHz, signed off (`SIGNOFF PASS iqme_c-1`, run r20) by one round of threshold-voltage swaps on revision B's delivered database.** Revisions A and B are those of release 1.0.1. A clean checkout with the locked limits beside it rebuilt all three revisions, signed each off and passed each one's release bars (run r22). Its `make signoff` ran the three whole runs side by side and the kernel stopped revision A's for memory, so that run was repeated alone. `make signoff` now runs two at a time, and in the same clone it then passed on all three revisions with every project check (19 passed, 0 failed). Revision C's round 1 (`eco/revc_round_1.tcl`) swapped 886 cells to a faster threshold voltage with no change to any wire, which took the worst setup slack at 0.909 ns from -26.7 ps (run r19) to +5.0 ps. Over all rounds since revision A's freeze, 1,156 of revision A's 52,155 instances differ from A's database, against a budget of 2,607. The specification's section on revision C gives its budgets and the path classes it closed, and review rows G1 to G12 the faults that its review found in that plan.
 
 **RTL freeze:** the RTL of commit 045869c stays frozen in `rtl/`, so `make` rebuilds every released database. Functional ECO 1 fixes the imaginary cross sums at their positive limit. It is a patch in `eco/` that `make` applies to a copy (`build/fix/rtl`), and every revision as patched implements that copy. The timing rounds of revisions B and C change no RTL.
 
@@ -27,7 +27,7 @@ The table gives the sign-off figures of the three revisions as delivered. The cl
 
 The SRAMs have typical timing views only, so paths through them, their power and the drop built on it are estimates. The sign-off command proved each final netlist equal to the synthesized one, and equal to the RTL except for one compare point (`u_accumulator.mantissa_power[23]`), which rests on 20,000 random cycles. Its DRC deck ran on 88 of the die's 437 windows, as the command draws them. Further draws (`make drc-review`, run r18) passed and brought this to 233 windows on revision A and 211 on B, so 204 and 226 windows were not checked by the deck. Revision C has revision B's wires. Functional ECO 1's route stage leaves 11 markers of the router's checker on each database, which sign-off does not report. Run r21 (`make route-markers`) shows that each is a piece of one net judged without the wire that it merges with, at an edge of the checker's tiles. Current density and dynamic voltage drop are checked by nothing. `doc/verification.rst` lists what was proved, what was simulated and what was not checked.
 
-Open: no item. The pending list (`signoff/pending`) is empty, and every finding of the design review has its test or run (`doc/design_review.rst`). What sign-off and the project's checks did not cover is in the paragraph above and in `doc/verification.rst`. The version of `make signoff` that runs two whole runs at a time has not yet run end to end (run r22).
+Open: no item. The pending list (`signoff/pending`) is empty, and every finding of the design review has its test or run (`doc/design_review.rst`). What sign-off and the project's checks did not cover is in the paragraph above and in `doc/verification.rst`.
 
 ## Releases
 
