@@ -14,7 +14,7 @@ The build did not go straight through, and the record keeps each stop:
              error rules: openroad exited with -9
      SIGNOFF FAIL iqme (not signed off): 28 passed; failed: routing
 
-  Revision A's whole run was repeated alone with the same command as in ``scripts/signoff.sh`` (below), beside revision B's release run. ``scripts/signoff.sh`` now runs at most two whole runs side by side. After the release bars, ``make NUM_CORES=15 signoff`` ran again in the same clone at commit 593dc88 with that script: ``SIGNOFF PASS`` on all three revisions, ``failed steps: none``, ``signoff: 19 passed, 0 failed``, in about 45 minutes.
+  Revision A's whole run was repeated alone with the same command as in ``scripts/signoff.sh`` (below), beside revision B's release run. ``scripts/signoff.sh`` now runs at most two whole runs side by side. After the release bars, ``make NUM_CORES=15 signoff`` ran again in the same clone at commit 593dc88 with that script: ``SIGNOFF PASS`` on all three revisions, ``failed steps: none``, ``signoff: 19 passed, 0 failed``, in 32 minutes, and runs/signoff.csv came out unchanged.
 
 Every database came out the same as in the working build: the final netlists of ``fix_a``, ``revb_1``, ``revb_2`` and ``revc_1`` and revision B's final DEF have the same checksums as those of run r16 and run r20, functional ECO 1's route stage took nine router runs on both revisions and left the same 11 markers, and revision C's round made the same 889 swaps.
 
