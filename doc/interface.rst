@@ -172,11 +172,11 @@ A reset input must be held low for at least four cycles of its clock while that 
      - At the ports
      - Kept
    * - ``rst_n``
-     - beats dropped, strobes ignored, ``tap_valid`` = 0, ``irq`` = 0; ring reads of ``clk``-side registers return 0 and set ``RING_ERRORS.CLK_RESET``, and writes of ``MATRIX_DATA`` and ``STATUS`` are dropped with the same flag
+     - beats dropped, strobes ignored, ``tap_valid`` = 0, ``irq`` = 0. Once the ring has seen the reset (within 3 ``ring_clk`` cycles of the ``clk`` domain entering reset), ring reads of ``clk``-side registers return 0 and set ``RING_ERRORS.CLK_RESET``, and writes of ``MATRIX_DATA`` and ``STATUS`` are dropped with the same flag
      - every ring register, ``MATRIX_LOAD`` included; matrix, profile and sums memories. The taps memory is cleared after the reset
    * - ``ring_rst_n``
      - ``ring_out_valid`` = 0; after the reset the node forwards and decodes nothing until ``ring_in_valid`` has been sampled 0, where a 0 at the last edge in reset counts, so a packet whose header is sampled at edge k + 2 is taken
-     - the ``clk`` side: a capture, correlation, sweep, solve or tap stream in progress goes on, with the configuration sampled at its frame end. Ring registers return to their reset values
+     - the ``clk`` side: a capture, correlation, sweep, solve or tap stream in progress goes on, with the configuration sampled at its frame end. The ring-domain copies of the ``clk``-side values are kept, so a read in the first 12 ``ring_clk`` cycles after the reset ends may return a copy from before the reset. The other ring registers return to their reset values
 
 Range FFT input
 ---------------
@@ -193,7 +193,7 @@ Frame strobe and interrupt
 
 A strobe is an edge at which ``frame_strobe`` is sampled 1 after it was sampled 0 at the edge before, both edges outside reset. So after a reset that ends at edge k + 2 the first strobe can come at edge k + 3. The specification's section "Frames" gives what a strobe does.
 
-A ``STATUS`` bit is set within 8 ``clk`` cycles of the event at the ports that causes it. ``irq`` is 1 while any bit of ``STATUS`` is set whose bit in ``IRQ_ENABLE`` is set, and it follows ``STATUS`` one ``clk`` cycle later.
+A ``STATUS`` bit other than ``MATRIX_REFUSED`` is set within 8 ``clk`` cycles of the event at the ports that causes it. ``irq`` is 1 while any bit of ``STATUS`` is set whose bit in ``IRQ_ENABLE`` is set, or any bit at all while ``CONFIG_VALID`` is 0, and it follows ``STATUS`` one ``clk`` cycle later.
 
 Register ring
 -------------
@@ -229,10 +229,10 @@ A node handles the header as follows.
      - ``HOPS`` - 1
      - none
    * - ``DONE`` = 0, ``HOPS`` = 0
-     - ``DONE`` = 1
+     - ``DONE`` = 1, ``WRITE`` and ``HOPS`` unchanged
      - this node is addressed
 
-An addressed read replaces the four data bytes with the register's value, taken once at the edge that samples the address byte. A read of an address that is not in the map returns 0. An addressed write is carried out at the edge at which ``ring_in_valid`` is sampled 0 after exactly six bytes, and its data bytes are forwarded unchanged. A run of any other length is forwarded with the same changes as a packet (header, and read data for an addressed read), but no write in it is carried out, so every node downstream drops it as well. A read has no side effect.
+An addressed read replaces the four data bytes with the register's value, taken once at the edge that samples the address byte. A read of an address that is not in the map returns 0. An addressed write is carried out at the edge at which ``ring_in_valid`` is sampled 0 after exactly six bytes, and its data bytes are forwarded unchanged. A run of any other length is forwarded with the same changes as a packet (header, and read data for an addressed read), but no write in it is carried out, so every node downstream drops it as well. An addressed read in such a run sets the flags of ``RING_ERRORS`` as in a packet, and a write in it sets none. A read has no side effect other than the flags of ``RING_ERRORS``.
 
 Registers
 ---------
@@ -306,7 +306,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
      - ``ZERO_CHAINS``
      - R
      - 0x00
-     - bits 7:0 chains whose taps the last solve kept
+     - bits 7:0 chains whose taps the last solve kept, updated with ``STATUS.DONE``
    * - 0x0D
      - ``STATE``
      - R
@@ -318,7 +318,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
      - 0x0
      - sticky ring-side flags, see below
 
-Addresses 0x08 to 0x0D are ``clk``-side values. The ring reads a copy of each in the ring domain, which follows the ``clk`` value within 12 ``ring_clk`` cycles. ``CONTROL``, ``STEP`` and ``IRQ_ENABLE`` reach the ``clk`` side within 12 ``ring_clk`` cycles of a write. A write of ``MATRIX_DATA`` or ``STATUS`` is carried out on the ``clk`` side within 6 ``ring_clk`` cycles, and the next one can follow 6 cycles later, so writes at the shortest packet spacing of seven cycles never wait on each other. These bounds hold with ``clk`` at its function-mode period. After the ``clk`` domain leaves reset, the ring still treats it as in reset for up to 16 ``ring_clk`` cycles, until a fresh copy of the status has crossed.
+Addresses 0x08 to 0x0D are ``clk``-side values. The ring reads a copy of each in the ring domain, which follows the ``clk`` value within 12 ``ring_clk`` cycles except after a ring reset (see "What each reset alone does"). ``CONTROL``, ``STEP`` and ``IRQ_ENABLE`` reach the ``clk`` side within 12 ``ring_clk`` cycles of a write. A write of ``MATRIX_DATA`` or ``STATUS`` reaches the ``clk`` side and is carried out there within 6 ``ring_clk`` cycles. Writes of these two at least seven ``ring_clk`` cycles apart, the shortest packet spacing, never set ``COMMAND_BUSY``, also around a reset of either domain. These bounds hold with ``clk`` at its function-mode period. After the ``clk`` domain leaves reset, the ring still treats it as in reset for up to 16 ``ring_clk`` cycles, until a fresh copy of the status has crossed.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -343,10 +343,10 @@ Addresses 0x08 to 0x0D are ``clk``-side values. The ring reads a copy of each in
      - a frame ended with ``MATRIX_LOAD`` set (or before the configuration reached ``clk``) and was not solved
    * - 5
      - ``MATRIX_REFUSED``
-     - a ``MATRIX_DATA`` write arrived while the block was busy
+     - a ``MATRIX_DATA`` write reached the ``clk`` side (within the bound above) while the block was busy
    * - 6
      - ``ZERO_CHAIN``
-     - a solve kept the taps of at least one chain
+     - a solve kept the taps of at least one chain (set with ``DONE``)
 
 .. list-table:: RING_ERRORS
    :header-rows: 1
@@ -359,7 +359,7 @@ Addresses 0x08 to 0x0D are ``clk``-side values. The ring reads a copy of each in
      - a read or write of an address that is not in the map, or a write of a read-only register
    * - 1
      - ``CLK_RESET``
-     - an access to a ``clk``-side register while the ``clk`` domain is in reset
+     - a read or write of 0x08 to 0x0D, or a write of ``MATRIX_DATA``, while the ring sees the ``clk`` domain in reset
    * - 2
      - ``COMMAND_BUSY``
      - a ``MATRIX_DATA`` or ``STATUS`` write while the previous one is still crossing; the write is dropped
@@ -389,4 +389,4 @@ Requests that meet
    * - Ring read of a ``clk``-side register that changes
      - The old or the new value is returned; the order is free within the 12-cycle bound.
    * - ``MATRIX_DATA`` write and a ``clk`` reset
-     - Dropped with ``CLK_RESET`` once the ring has seen the reset (within 3 ``ring_clk`` cycles of the ``clk`` domain entering reset). A write that is already crossing when the ``clk`` domain enters reset is carried out after the reset.
+     - Dropped with ``CLK_RESET`` once the ring has seen the reset (see "What each reset alone does"). An earlier write that is not refused writes its element whatever ``clk`` edge the reset begins at, during the reset or after it, unless a ring reset drops it while it is still crossing (``MATRIX_LOAD`` is then set again). A write refused just before the reset leaves no trace, because the reset clears ``STATUS``, so software reloads the matrix after every ``clk`` reset that it sees (``CLK_RESET``, or ``SOLVES`` back at 0).

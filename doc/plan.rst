@@ -57,7 +57,7 @@ The register ``CHIRP_CYCLES`` gives the correlation time of the most recent chir
      - 512 + fill
      - read bank i mod 2, sums port every cycle
    * - Frame-end sweep
-     - 512 + fill
+     - 515
      - sums port every cycle
    * - Solve
      - see below
@@ -68,7 +68,7 @@ Capture
 
 A burst runs chain 0 to chain 7, bins ascending, so beat b carries chain b / 128 and first bin 4(b mod 128). The capture writer keeps the expected chain and bin. A beat whose index is the expected one is written to the write bank, and the expectation advances. A beat with any other index, including a duplicate, a skipped beat or a first bin that is not a multiple of 4, sets ``STATUS.BEAT_ERROR`` and drops the chirp in progress. The writer then expects chain 0, bin 0 again, and a beat that is itself chain 0, bin 0 starts a new chirp at once. A chirp is complete only on the beat of chain 7, bin 508, which also swaps the banks. A reset released in mid-burst, or a short burst, therefore loses only that chirp, and later chirps are never shifted. Gaps in ``fft_valid`` inside a burst are allowed.
 
-A chirp is in progress from its first accepted beat until it is complete or dropped. A strobe in the same cycle as a chirp's first beat finds that chirp in progress.
+A chirp is in progress from its first accepted beat until it is complete or dropped. A strobe in the same cycle as a chirp's first beat finds that chirp in progress. A beat of chain 0, bin 0 that drops the chirp in progress is also the first beat of the next chirp, so a strobe in its cycle closes the frame after that next chirp.
 
 Profile banks
 -------------
@@ -111,7 +111,7 @@ The sweep visits all 256 entries in address order after the last correlation of 
               Cm_re = bits 39:16 of (C_re << n), as a signed 40-bit value
               Cm_im = bits 39:16 of (C_im << n)
 
-For z = 0, which only a frame of 4,096 full-scale chirps reaches (P = 2^39), n = -1 is a right shift by one. For a nonzero P the leading one lands on bit 38, so Pm lies in [2^22, 2^23), and the cross mantissas lie in [-2^22, 2^22]. The sweep runs as a three-cycle pipeline with reads and writes in alternate cycles, so it takes 512 cycles plus fill. Sweep writes keep the sum bits as read.
+For z = 0, which only a frame of 4,096 full-scale chirps reaches (P = 2^39), n = -1 is a right shift by one. For a nonzero P the leading one lands on bit 38, so Pm lies in [2^22, 2^23), and the cross mantissas lie in [-2^22, 2^22]. The sweep runs as a three-cycle pipeline with reads and writes in alternate cycles, so it takes 515 cycles. Sweep writes keep the sum bits as read.
 
 Frames
 ------
@@ -122,9 +122,9 @@ The block is busy from an accepted strobe until the frame's tap stream has ended
 
 1. The block is busy: ``STATUS.OVERRUN`` is set. The frame that this strobe closes is discarded, so the first chirp completed after its close point starts a new frame, which overwrites the sums. The busy frame is not affected.
 2. The block is not busy and the frame being closed has no complete chirp and no chirp in progress: ``STATUS.EMPTY_FRAME`` is set and the strobe is otherwise ignored.
-3. Otherwise the strobe is accepted and the block becomes busy. At the close point, a frame that ended up with no complete chirp (its only chirp was dropped) sets ``STATUS.EMPTY_FRAME`` and the block is no longer busy. Otherwise the frame has ended. ``FRAME_CHIRPS`` records its chirp count, ``MATRIX_LOAD`` and ``STEP`` are sampled, and if ``MATRIX_LOAD`` is set, ``STATUS.NO_MATRIX`` is set at once and the frame will not be solved. Once the frame's last correlation has finished the sweep runs, and then, unless the frame is not to be solved, the solve runs and the new taps are streamed out.
+3. Otherwise the strobe is accepted and the block becomes busy. At the close point, a frame that ended up with no complete chirp (its only chirp was dropped) sets ``STATUS.EMPTY_FRAME`` and the block is no longer busy. A strobe in the cycle of that close point is an overrun. Otherwise the frame has ended. ``FRAME_CHIRPS`` records its chirp count, ``MATRIX_LOAD`` and ``STEP`` are sampled, and if ``MATRIX_LOAD`` is set, ``STATUS.NO_MATRIX`` is set at once and the frame will not be solved. Once the frame's last correlation has finished the sweep runs, and then, unless the frame is not to be solved, the solve runs and the new taps are streamed out.
 
-A second strobe during the same chirp therefore sets ``OVERRUN`` and leaves the frame of the first strobe to be solved normally. When the close points of two strobes fall on the same chirp end, the earlier strobe's frame takes the chirp, so the later strobe closes an empty frame. For example, an overrun strobe during chirp k, the end of the busy window, and an accepted strobe still during chirp k give a discarded frame holding chirp k and then ``EMPTY_FRAME``. The first correlation of the next frame waits until the sweep is done, which costs at most about 50 cycles against about 480 cycles of slack with back-to-back bursts. Correlation of a chirp starts at most 64 cycles after it completes with four lanes, and at most 200 with three, so it always ends before the next chirp completes and its bank is written again.
+A second strobe during the same chirp therefore sets ``OVERRUN`` and leaves the frame of the first strobe to be solved normally. When the close points of two strobes fall on the same chirp end, the earlier strobe's frame takes the chirp, so the later strobe closes an empty frame. For example, an overrun strobe during chirp k, the end of the busy window, and an accepted strobe still during chirp k give a discarded frame holding chirp k and then ``EMPTY_FRAME``. The first correlation of the next frame waits until the sweep is done. With back-to-back bursts that wait is 17 cycles against about 500 cycles of slack (1,024 - 521) with four lanes, and 188 cycles against about 330 (1,024 - 692) with three. Correlation of a chirp starts at most 64 cycles after it completes with four lanes, and at most 200 with three, so it always ends before the next chirp completes and its bank is written again.
 
 Solver
 ------
@@ -157,34 +157,40 @@ For each chain c from 0 to 7, and each subband s from 0 to 31, with (Cr, Ci, P) 
 
    and the same for the imaginary part. ``STEP`` is a 9-bit unsigned register, so the blend step is ``STEP`` / 256 (32, or 1/8, after reset).
 
-A chain whose 32 power snapshots are all zero keeps its taps unchanged and sets its bit in ``ZERO_CHAINS`` and ``STATUS.ZERO_CHAIN``. Without this rule, a chain that is idle for 20 frames at a step of 1/8 would see its taps decay to 7% and lose its correction.
+A chain whose 32 power snapshots are all zero keeps its taps unchanged, and the solve reports it in ``ZERO_CHAINS`` and ``STATUS.ZERO_CHAIN``. Without this rule, a chain that is idle for 20 frames at a step of 1/8 would see its taps decay to 7% and lose its correction.
 
 The seed table has 128 entries, so the seed is within 2^-9 of the reciprocal, and two Newton steps take the error below the resolution of Q2.16. Each subband costs 6 products for the coefficient and 32 for the projection, and each chain 16 more for the blend, 9,856 products in all.
 
-After the last chain, the 64 taps are streamed in address order on the tap port. ``STATUS.DONE`` is set and ``SOLVES`` counts up when the last tap has been accepted. After a ``clk`` reset the taps memory is cleared before the first blend, so the first solve blends into zero taps.
+After the last chain, the 64 taps are streamed in address order on the tap port. ``STATUS.DONE`` is set, ``SOLVES`` counts up and ``ZERO_CHAINS`` is loaded when the last tap has been accepted. After a ``clk`` reset the taps memory is cleared before the first blend, so the first solve blends into zero taps.
 
 Solve time and the shortest solved frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The solver issues one product per cycle in a 38-cycle period per subband, overlapping the next subband's coefficient with the current projection, and keeps up to eight snapshots in a prefetch buffer that it fills in idle cycles of the sums port. With the port free the solve takes about 10,130 cycles. With back-to-back bursts the port is busy for each correlation (about 700 of every 1,024 cycles with three lanes), and the buffer carries the solver through most of that time. A snapshot arrives two cycles after its grant, and the solver requests one only while buffered and requested snapshots number fewer than eight. The buffer is therefore full 9 cycles after a solve starts, 11 cycles before the first pop, and with three lanes each slot that a pop frees is refilled within about 7 cycles, long before the next pop 38 cycles later. No snapshot ever arrives in a pop cycle.
 
-.. list-table:: Measured rates, LANES = 3, back-to-back bursts, ``tap_ready`` high (bench run ``test=rates``)
+.. list-table:: Measured rates, back-to-back bursts, ``tap_ready`` high
    :header-rows: 1
 
    * - Figure
-     - Value
+     - LANES = 3 (bench run ``test=rates``)
+     - LANES = 4
    * - Busy time, accepted strobe to last tap transfer, strobe with beat p of a burst
      - 12,364 - p cycles (11,341 to 12,364)
-   * - Frame solved after a solved frame
-     - when 1,024 N + p >= 12,364, for N chirps and the strobe with beat p
+     - 14,740 - p cycles (13,717 to 14,740)
+   * - Frame of N chirps solved after a solved frame, strobe with beat p
+     - when 1,024 N + p >= 12,364
+     - when 1,024 N + p >= 14,740
    * - Shortest frame that is always solved
      - 13 chirps
+     - 15 chirps
    * - Longest frame that always overruns
      - 11 chirps
+     - 13 chirps
    * - Correlation time of a chirp (``CHIRP_CYCLES``)
      - 692 cycles, a fill of 9.3 cycles
+     - 521 cycles, a fill of 9 cycles
 
-A 12-chirp frame is solved when its strobe comes with beat 76 or later. A strobe in the same cycle as the last tap transfer is accepted, because the block is no longer busy in that cycle.
+A 12-chirp frame is solved when its strobe comes with beat 76 or later with three lanes, and a 14-chirp frame from beat 404 with four. The four-lane figures come from a simulation at the ports of a LANES = 4 build, with strobes at beats 0, 75, 76, 300, 500, 600 and 1,023. The testbench builds LANES = 3 only, so no bench run repeats them. A strobe in the same cycle as the last tap transfer is accepted, because the block is no longer busy in that cycle.
 
 Matrix
 ------
@@ -211,9 +217,9 @@ Clocks and resets
 
 If the reset input is first sampled high at edge k of its clock, the logic leaves reset at edge k + 2: a transfer sampled at edge k + 2 is accepted, and one sampled at edge k + 1 is dropped. If it is first sampled low at edge j, the logic is in reset from edge j + 2 on, and transfers sampled up to edge j + 1 complete normally.
 
-While ``clk`` is in reset, beats are dropped, strobes are ignored, ``tap_valid`` and ``irq`` are low, the frame in progress is discarded (the first chirp completed after the reset starts a new frame), and ring reads of ``clk``-side registers return zero with ``RING_ERRORS.CLK_RESET`` set. The sums, profile and matrix memories keep their contents, and the taps memory is cleared after the reset. A ``clk`` reset alone does not change any ring register, so ``CONTROL.MATRIX_LOAD`` keeps its value and the matrix loaded before the reset is still used.
+While ``clk`` is in reset, beats are dropped, strobes are ignored, ``tap_valid`` and ``irq`` are low, the frame in progress is discarded (the first chirp completed after the reset starts a new frame), and once the ring has seen the reset, ring reads of ``clk``-side registers return zero with ``RING_ERRORS.CLK_RESET`` set. The sums, profile and matrix memories are not cleared, and the taps memory is cleared after the reset. A ``clk`` reset alone does not change any ring register, so ``CONTROL.MATRIX_LOAD`` keeps its value and the matrix loaded before the reset is still used.
 
-While the ring domain is in reset, the node forwards and decodes nothing, and after the reset it forwards and decodes nothing until ``ring_in_valid`` has been sampled low (a low at the last edge in reset counts), so the tail of a packet cut by the reset is ignored. Its registers return to their reset values, including ``MATRIX_LOAD`` = 1. Configuration crosses to ``clk`` continuously and is sampled at frame end, so a ring reset alone does not disturb a solve in progress. Until the ``clk`` side has received the configuration after its own reset, it treats ``MATRIX_LOAD`` as set.
+While the ring domain is in reset, the node forwards and decodes nothing, and after the reset it forwards and decodes nothing until ``ring_in_valid`` has been sampled low (a low at the last edge in reset counts), so the tail of a packet cut by the reset is ignored. Its registers return to their reset values, including ``MATRIX_LOAD`` = 1. Configuration crosses to ``clk`` continuously and is sampled at frame end, so a ring reset alone does not disturb a solve in progress. The configuration reaches the ``clk`` side within 12 ``ring_clk`` cycles of the end of a reset of either domain (of the later one when both overlap), and ``CONFIG_VALID`` is then 1. Until the ``clk`` side has received the configuration after its own reset, it treats ``MATRIX_LOAD`` as set.
 
 Crossings
 ---------
