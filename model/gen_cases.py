@@ -33,6 +33,12 @@ SLOW_LOAD_GAP = 12
 # clk so slow that a command is still in its synchronizer when the next packet ends
 STALLED_CLOCK_PS = 100000
 
+# A MATRIX_DATA write with the clk domain entering reset at each of the first ten clk edges
+# after the ring edge that carries it out. The RTL takes the write at the third edge, so the
+# sweep runs from two edges before the take to seven after it.
+MATRIX_RESET_EDGES = range(1, 11)
+MATRIX_RESET_CYCLES = (4, 30)
+
 # register addresses
 ID, PARAMS, CONTROL, STEP, IRQ_ENABLE = 0x00, 0x01, 0x02, 0x03, 0x04
 MATRIX_ADDR, MATRIX_DATA = 0x05, 0x06
@@ -134,6 +140,16 @@ def zero_profile():
     return [[0] * m.BINS for _ in range(m.CHAINS)]
 
 
+def sparse_profile():
+    """A single pair in each chain: pair 10 (subband 1) in even chains, 250 (subband 31) in odd."""
+    chains = zero_profile()
+    for chain in range(m.CHAINS):
+        pair = 10 if chain % 2 == 0 else 250
+        chains[chain][pair] = m.pack_word(2000, 0)
+        chains[chain][m.BINS - pair] = m.pack_word(0, 2000)
+    return chains
+
+
 def with_dc(profile, i_value, q_value):
     chains = [list(words) for words in profile]
     for words in chains:
@@ -159,11 +175,13 @@ def make_profiles():
     rng = random.Random(1024)
     profiles.append(limit_profile(rng))                               # 12
     profiles.append(limit_profile(rng))                               # 13
+    profiles.append(sparse_profile())                                 # 14
     return profiles
 
 
 FULL_SCALE, ZERO, DC_PLUS, DC_ONLY, CHAIN5_OFF_A, CHAIN5_OFF_B = 6, 7, 8, 9, 10, 11
 LIMIT_A, LIMIT_B = 12, 13
+SPARSE = 14
 
 FULL_FRAME_CHIRPS = 1024
 
@@ -305,6 +323,17 @@ class Script:
         if not refused:
             for address in range(first, first + count):
                 self.model.write_matrix(address, self.matrices[index][address])
+
+    def mreset(self, index, address, edge, cycles):
+        """One element, with the clk domain in reset from the given clk edge after its ring edge."""
+        self.emit("mreset", index, address, edge, cycles)
+        self.check_reset()
+        self.model.clk_reset()
+        self.model.write_matrix(address, self.matrices[index][address])
+
+    def rbusy(self, address):
+        """Reads at the shortest spacing through the next busy period."""
+        self.emit("rbusy", address)
 
     def rstatus2(self, first, second):
         """Two STATUS writes at the shortest spacing; the second is expected to be dropped."""
@@ -645,7 +674,10 @@ def matrix(s, rng):
 
 
 def resets(s, rng):
-    """Each reset alone in mid-traffic, and an access in the first cycle after it."""
+    """Each reset alone in mid-traffic, and an access in the first cycle after it.
+
+    MATRIX_DATA writes then meet a clk reset at each edge around their crossing.
+    """
     s.ready(1)
     s.mload(0)
     s.back_to_back(LOAD_BURSTS, strobe=(LOAD_BURSTS - 1, 1023))
@@ -695,6 +727,25 @@ def resets(s, rng):
     s.burst(4, strobes=(rng.randrange(1024),))
     s.wait_idle()
     s.rc(STATUS, SOLVES, RING_ERRORS)
+    # MATRIX_DATA writes with the clk domain entering reset around their crossing
+    s.rw(STEP, 0x100)
+    s.rsync()
+    cases = [(cycles, edge) for cycles in MATRIX_RESET_CYCLES for edge in MATRIX_RESET_EDGES]
+    addresses = rng.sample(range(256), len(cases))
+    for index, ((cycles, edge), address) in enumerate(zip(cases, addresses)):
+        old = s.model.matrix[address]
+        s.mreset(1, address, edge, cycles)
+        s.rsync()
+        s.rc(RING_ERRORS, MATRIX_ADDR)
+        s.burst(index % 6, strobes=(1023,))
+        s.wait_idle()
+        # the element must reach the taps, or a lost write would pass
+        frame = s.model.frames[-1]
+        matrix = list(s.model.matrix)
+        matrix[address] = old
+        if m.solve(m.sweep(s.model.accumulator.sums), matrix)[0] == frame.projected:
+            raise ValueError(f"{s.name}: element {address} leaves the taps unchanged")
+    s.rc(RING_ERRORS)
     s.end()
 
 
@@ -755,7 +806,10 @@ def ring(s, rng):
 
 
 def zero_chain(s, rng):
-    """R9: chain 5 silent for several frames after convergence."""
+    """R9: chain 5 silent for several frames after convergence.
+
+    ZERO_CHAINS is then read throughout a solve and after a clk reset.
+    """
     s.ready(1)
     s.rw(STEP, 0x100)
     s.load_frame(0, rng)
@@ -774,6 +828,23 @@ def zero_chain(s, rng):
     s.burst(4, strobes=(rng.randrange(1024),))
     s.wait_idle()
     s.rc(ZERO_CHAINS, STATUS, SOLVES)
+    # a solve that keeps no chain after one that kept none, with ZERO_CHAINS read throughout
+    if s.model.frames[-1].zero_mask:
+        raise ValueError(f"{s.name}: the frame before the sparse one keeps a chain")
+    s.rbusy(ZERO_CHAINS)
+    s.burst(SPARSE, strobes=(1023,))
+    s.wait_idle()
+    s.rc(ZERO_CHAINS, STATUS, STATE)
+    if s.model.frames[-1].zero_mask:
+        raise ValueError(f"{s.name}: the sparse frame keeps a chain")
+    # a clk reset clears ZERO_CHAINS
+    s.burst(CHAIN5_OFF_A)
+    s.burst(CHAIN5_OFF_B, strobes=(1023,))
+    s.wait_idle()
+    s.rc(ZERO_CHAINS)
+    s.clk_reset(6, 2)
+    s.idle(300)
+    s.rc(ZERO_CHAINS, SOLVES, STATUS)
     s.end()
 
 
