@@ -13,7 +13,7 @@ WORK := $(CURDIR)/build/flow
 STAMPS := $(WORK)/stamps
 RESULTS := $(WORK)/results/asap7/iqme/base
 ECO := $(WORK)/results/asap7/iqme/eco
-REVB_ROUNDS := 1 2
+REVB_ROUNDS := 1 2 3
 REVB := $(WORK)/results/asap7/iqme/revb_$(lastword $(REVB_ROUNDS))
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on the command
@@ -42,7 +42,7 @@ REVB_INPUTS := flow/config.mk constraints/iqme_b_flow.sdc constraints/iqme_inter
 .PHONY: all synth floorplan place cts route final eco revb check-floorplan picture FORCE
 .DELETE_ON_ERROR:
 
-all: fix_a revb revc fix-synth
+all: fix2_a revb revc fix2-synth
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -120,7 +120,7 @@ $(eval $(call revb_round,1,$(ECO)))
 
 # Revision C: timing ECO rounds that continue revision B's on its delivered
 # database, at 0.909 ns
-REVC_ROUNDS := 1
+REVC_ROUNDS := 1 2
 REVC := $(WORK)/results/asap7/iqme/revc_$(lastword $(REVC_ROUNDS))
 REVC_INPUTS := flow/config.mk constraints/iqme_c_flow.sdc constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
 $(eval $(call stamp,revc_1,$(REVC_INPUTS) eco/revc_round_1.tcl,$(STAMPS)/revb_2,$(ORFS_SETTINGS)))
@@ -172,14 +172,14 @@ $(eval $(call stamp,revb_2,$(FIX_INPUTS) constraints/iqme_b_flow.sdc,$(STAMPS)/r
 $(FIX_SYNTH)/1_2_yosys.v: $(STAMPS)/fix_synth
 	$(ORFS) $(SYNTH_SETTINGS) FLOW_VARIANT=fix_synth IQME_RTL='$(FIX_FILES)' do-yosys-canonicalize do-yosys do-1_synth
 
-# fix_stage VARIANT, DATABASE BEFORE, FLOW SDC
+# fix_stage VARIANT, DATABASE BEFORE, FLOW SDC, ECO SCRIPT, MAPPED LOGIC
 define fix_stage
-$(WORK)/results/asap7/iqme/$(1)/6_final.gds: $(STAMPS)/$(1) | $(2)/6_final.gds $(FIX)/cross_width_fix.json
+$(WORK)/results/asap7/iqme/$(1)/6_final.gds: $(STAMPS)/$(1) | $(2)/6_final.gds $(5)
 	rm -rf $(WORK)/results/asap7/iqme/$(1)
 	mkdir -p $(WORK)/results/asap7/iqme/$(1)
 	cp $(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.spef $(WORK)/results/asap7/iqme/$(1)/
-	IQME_FIX_SDC=$(CURDIR)/$(3) IQME_FIX_NETLIST=$(CURDIR)/$(FIX)/cross_width_fix.json \
-		$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/eco/cross_width.tcl RUN_LOG_NAME_STEM=6_0_fix run
+	IQME_FIX_SDC=$(CURDIR)/$(3) IQME_FIX_NETLIST=$(CURDIR)/$(5) \
+		$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=6_0_fix run
 	grep -q '^eco: placed' $(WORK)/logs/asap7/iqme/$(1)/6_0_fix.log
 	mkdir -p $(WORK)/reports/asap7/iqme/$(1)
 	rm -f $(WORK)/results/asap7/iqme/$(1)/6_0_fix_released.txt $(WORK)/results/asap7/iqme/$(1)/6_0_fix_blocks.txt
@@ -209,9 +209,9 @@ $(WORK)/results/asap7/iqme/$(1)/6_final.gds: $(STAMPS)/$(1) | $(2)/6_final.gds $
 	$(ORFS) $(ORFS_SETTINGS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 
-$(eval $(call fix_stage,fix_a,$(ECO),constraints/iqme_flow.sdc))
-$(eval $(call fix_stage,revb_2,$(WORK)/results/asap7/iqme/revb_1,constraints/iqme_b_flow.sdc))
-$(eval $(call revc_round,1,$(REVB)))
+$(eval $(call fix_stage,fix_a,$(ECO),constraints/iqme_flow.sdc,eco/cross_width.tcl,$(FIX)/cross_width_fix.json))
+$(eval $(call fix_stage,revb_2,$(WORK)/results/asap7/iqme/revb_1,constraints/iqme_b_flow.sdc,eco/cross_width.tcl,$(FIX)/cross_width_fix.json))
+$(eval $(call revc_round,1,$(WORK)/results/asap7/iqme/revb_2))
 
 .PHONY: fix-rtl fix-netlist fix-synth fix_a
 fix-rtl: $(FIX_RTL)/design.json
@@ -219,14 +219,57 @@ fix-netlist: $(FIX)/cross_width_fix.json
 fix-synth: $(FIX_SYNTH)/1_2_yosys.v
 fix_a: $(FIX_A)/6_final.gds
 
+# Functional ECO 2 (eco/functional_eco_2.patch) on the RTL with functional
+# ECO 1, and the netlist change that it implies on each revision as
+# delivered: revision A's fix_a becomes fix2_a, revision B's round 2 becomes
+# round 3 and revision C's round 1 becomes round 2. The same route and finish
+# steps as functional ECO 1 follow.
+FIX2 := build/fix2
+FIX2_RTL := $(FIX2)/rtl
+FIX2_SYNTH := $(WORK)/results/asap7/iqme/fix2_synth
+FIX2_A := $(WORK)/results/asap7/iqme/fix2_a
+FIX2_FILES := $(addprefix $(FIX2_RTL)/,$(RTL))
+
+$(FIX2_RTL)/design.json: design.json $(RTL) eco/cross_width.patch eco/functional_eco_2.patch
+	rm -rf $(FIX2_RTL)
+	mkdir -p $(FIX2_RTL)
+	cp -r rtl $(FIX2_RTL)/
+	patch -p1 -s -d $(FIX2_RTL) < eco/cross_width.patch
+	patch -p1 -s -d $(FIX2_RTL) < eco/functional_eco_2.patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); d["files"] = ["$(FIX2_RTL)/" + f for f in d["files"]]; json.dump(d, sys.stdout, indent=2)' > $@
+
+$(FIX2)/functional_eco_2_logic.json: eco/functional_eco_2_logic.sv eco/functional_eco_2_logic.ys
+	mkdir -p $(FIX2)
+	for group in SIMPLE AO OA INVBUF; do zcat $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_LVT_SS_nldm_2*.lib.gz > $(FIX2)/$$group.lib; done
+	yosys -q -l $(FIX2)/map.log eco/functional_eco_2_logic.ys
+
+FIX2_INPUTS := flow/config.mk eco/functional_eco_2.tcl eco/route_nets.py eco/check_routes.py eco/cross_width_finish.tcl eco/apply_swaps.tcl eco/functional_eco_2_logic.sv eco/functional_eco_2_logic.ys constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
+$(eval $(call stamp,fix2_synth,$(FIX2_FILES) $(SDC) flow/config.mk flow/synth_keep.tcl,$(FIX2_RTL)/design.json,$(SYNTH_SETTINGS)))
+$(eval $(call stamp,fix2_a,$(FIX2_INPUTS) constraints/iqme_flow.sdc,$(STAMPS)/fix_a,$(ORFS_SETTINGS)))
+$(eval $(call stamp,revb_3,$(FIX2_INPUTS) constraints/iqme_b_flow.sdc,$(STAMPS)/revb_2,$(ORFS_SETTINGS)))
+$(eval $(call stamp,revc_2,$(FIX2_INPUTS) constraints/iqme_c_flow.sdc,$(STAMPS)/revc_1,$(ORFS_SETTINGS)))
+
+$(FIX2_SYNTH)/1_2_yosys.v: $(STAMPS)/fix2_synth
+	$(ORFS) $(SYNTH_SETTINGS) FLOW_VARIANT=fix2_synth IQME_RTL='$(FIX2_FILES)' do-yosys-canonicalize do-yosys do-1_synth
+
+$(eval $(call fix_stage,fix2_a,$(FIX_A),constraints/iqme_flow.sdc,eco/functional_eco_2.tcl,$(FIX2)/functional_eco_2_logic.json))
+$(eval $(call fix_stage,revb_3,$(WORK)/results/asap7/iqme/revb_2,constraints/iqme_b_flow.sdc,eco/functional_eco_2.tcl,$(FIX2)/functional_eco_2_logic.json))
+$(eval $(call fix_stage,revc_2,$(WORK)/results/asap7/iqme/revc_1,constraints/iqme_c_flow.sdc,eco/functional_eco_2.tcl,$(FIX2)/functional_eco_2_logic.json))
+
+.PHONY: fix2-rtl fix2-logic fix2-synth fix2_a
+fix2-rtl: $(FIX2_RTL)/design.json
+fix2-logic: $(FIX2)/functional_eco_2_logic.json
+fix2-synth: $(FIX2_SYNTH)/1_2_yosys.v
+fix2_a: $(FIX2_A)/6_final.gds
+
 # Floorplan and scan targets on the placed database
 check-floorplan: place
 	IQME_ODB=$(RESULTS)/3_place.odb IQME_CONFIG=flow/config.mk \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # Small layout picture of the routed database
-picture: fix_a
-	IQME_ODB=$(FIX_A)/6_final.odb IQME_IMAGE=runs/iqme_layout.png QT_QPA_PLATFORM=offscreen \
+picture: fix2_a
+	IQME_ODB=$(FIX2_A)/6_final.odb IQME_IMAGE=runs/iqme_layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init scripts/layout_image.tcl
 
 FORCE:
@@ -239,28 +282,28 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
-# Checks of the RTL as delivered: the frozen RTL with functional ECO 1
-FIX_RTL_DIR := $(FIX_RTL)/rtl
+# Checks of the RTL as delivered: the frozen RTL with functional ECOs 1 and 2
+FIX_RTL_DIR := $(FIX2_RTL)/rtl
 
 # Four-state simulation: no control output unknown after reset
-xcheck: fix-rtl
+xcheck: fix2-rtl
 	bash tests/xcheck/run.sh build/xcheck $(FIX_RTL_DIR)
 
 # No snapshot arrives in a solver pop cycle, over every bench run
-prefetch: fix-rtl
+prefetch: fix2-rtl
 	IQME_RTL_DIR=$(FIX_RTL_DIR) bash tests/prefetch/run.sh build/prefetch
 
 # FRAME_CHIRPS saturation and SOLVES wrap, in long runs outside the bench
-counters: fix-rtl
+counters: fix2-rtl
 	IQME_RTL_DIR=$(FIX_RTL_DIR) bash tests/counters/run.sh build/counters
 
 # scan_en paths in both modes at SS and FF, revision A's final database
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-scan-en: fix_a
+scan-en: fix2_a
 	mkdir -p build/checks/scan_en
 	for corner in SS FF; do for mode in func shift; do \
 		IQME_LIBS="$$(ls $(NLDM)/asap7sc7p5t_*_*VT_$${corner}_nldm_*.lib* $(NLDM)/fakeram*.lib)" \
-		IQME_ODB=$(FIX_A)/6_final.odb IQME_SPEF=$(FIX_A)/6_final.spef IQME_SDC=constraints/iqme_$$mode.sdc \
+		IQME_ODB=$(FIX2_A)/6_final.odb IQME_SPEF=$(FIX2_A)/6_final.spef IQME_SDC=constraints/iqme_$$mode.sdc \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/report_scan_en.tcl \
 		> build/checks/scan_en/$${mode}_$$corner.log 2>&1 || exit 1; \
 		grep '^scan_en' build/checks/scan_en/$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
@@ -268,11 +311,11 @@ scan-en: fix_a
 
 # Slack inside the block and clock arrival at its sinks for several drivers on
 # clk, setup at SS and hold at FF, on every revision as delivered
-clock-drive: fix_a revb revc
+clock-drive: fix2_a revb revc
 	mkdir -p build/checks/clock_drive
 	for revision in A B C; do for corner in SS FF; do \
 		case $$revision in \
-		A) results=$(FIX_A); sdc=constraints/iqme_func.sdc ;; \
+		A) results=$(FIX2_A); sdc=constraints/iqme_func.sdc ;; \
 		B) results=$(REVB); sdc=constraints/iqme_b_func.sdc ;; \
 		C) results=$(REVC); sdc=constraints/iqme_c_func.sdc ;; \
 		esac; \
@@ -292,7 +335,7 @@ clock-drive: fix_a revb revc
 DRC_SEEDS_A := $(shell seq 2 16)
 DRC_SEEDS_B := $(shell seq 2 11)
 .PHONY: drc-review
-drc-review: fix_a revb fix-synth
+drc-review: fix2_a revb fix2-synth
 	mkdir -p build/review
 	for seed in $(DRC_SEEDS_A); do \
 		signoff run signoff/iqme.toml --only drc --seed $$seed -j $(NUM_CORES) --out build/review/drc_a_seed$$seed \
@@ -327,27 +370,27 @@ path-classes: revb revc
 # tile grid as routed and moved by 1 um, the merged shapes in the GDS, and the
 # DRC windows of sign-off's runs at each marker. Run it after make drc-review.
 .PHONY: route-markers
-route-markers: fix_a revb
+route-markers: fix_a $(WORK)/results/asap7/iqme/revb_2/6_final.gds
 	NUM_CORES=$(NUM_CORES) bash scripts/route_markers/run.sh build build/review/route_markers
 
 # Scan shift through every chain of the final netlist
-scan-check: fix_a
-	bash tests/scan/run.sh $(FIX_A)/6_final.odb build/checks/scan
+scan-check: fix2_a
+	bash tests/scan/run.sh $(FIX2_A)/6_final.odb build/checks/scan
 
 # Insertion delay and skew of clk at SS, with the final parasitics
-clock-check: fix_a
-	IQME_ODB=$(FIX_A)/6_final.odb IQME_SPEF=$(FIX_A)/6_final.spef \
+clock-check: fix2_a
+	IQME_ODB=$(FIX2_A)/6_final.odb IQME_SPEF=$(FIX2_A)/6_final.spef \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_clock_tree.tcl
 
 # SLVT share of the standard cells
-vt-check: fix_a
-	IQME_ODB=$(FIX_A)/6_final.odb openroad -exit -no_init scripts/check_vt_share.tcl
+vt-check: fix2_a
+	IQME_ODB=$(FIX2_A)/6_final.odb openroad -exit -no_init scripts/check_vt_share.tcl
 
 # Whole sign-off of the three revisions as delivered (revision A with
 # functional ECO 1, the last rounds of revisions B and C) and the project's
 # own checks
 .PHONY: signoff
-signoff: fix_a revb revc fix-synth
+signoff: fix2_a revb revc fix2-synth
 	NUM_CORES=$(NUM_CORES) IQME_REVB_ROUND='$(lastword $(REVB_ROUNDS))' IQME_REVC_ROUND='$(lastword $(REVC_ROUNDS))' \
 		bash scripts/signoff.sh
 
@@ -357,22 +400,24 @@ signoff: fix_a revb revc fix-synth
 # the round scripts that led to them, and all the cells that each ECO touched.
 HANDOFF := $(CURDIR)/build/handoff
 .PHONY: handoff
-handoff: fix_a revb revc
-	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(FIX_A) $(HANDOFF)/A constraints/iqme_func.sdc constraints/iqme_shift.sdc
+handoff: fix2_a revb revc
+	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(FIX2_A) $(HANDOFF)/A constraints/iqme_func.sdc constraints/iqme_shift.sdc
 	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(REVB) $(HANDOFF)/B constraints/iqme_b_func.sdc constraints/iqme_b_shift.sdc
 	NUM_CORES=$(NUM_CORES) bash scripts/handoff.sh $(REVC) $(HANDOFF)/C constraints/iqme_c_func.sdc constraints/iqme_c_shift.sdc
-	IQME_ODB=$(FIX_A)/6_final.odb IQME_PINS=$(HANDOFF)/A/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
+	IQME_ODB=$(FIX2_A)/6_final.odb IQME_PINS=$(HANDOFF)/A/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
 	IQME_ODB=$(REVB)/6_final.odb IQME_PINS=$(HANDOFF)/B/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
 	IQME_ODB=$(REVC)/6_final.odb IQME_PINS=$(HANDOFF)/C/iqme_pins.csv openroad -exit -no_init scripts/pin_table.tcl
 	cmp $(HANDOFF)/A/iqme_pins.csv $(HANDOFF)/B/iqme_pins.csv
 	cmp $(HANDOFF)/A/iqme_pins.csv $(HANDOFF)/C/iqme_pins.csv
 	for revision in A B C; do \
 		mkdir -p $(HANDOFF)/$$revision/eco && \
-		cp eco/cross_width.patch eco/cross_width.tcl eco/cross_width_fix.sv eco/cross_width_fix.ys $(HANDOFF)/$$revision/eco/ || exit 1; \
+		cp eco/cross_width.patch eco/cross_width.tcl eco/cross_width_fix.sv eco/cross_width_fix.ys \
+			eco/functional_eco_2.patch eco/functional_eco_2.tcl eco/functional_eco_2_logic.sv eco/functional_eco_2_logic.ys \
+			$(HANDOFF)/$$revision/eco/ || exit 1; \
 	done
 	cp $(foreach round,$(REVB_ROUNDS),$(wildcard eco/revb_round_$(round).tcl)) $(HANDOFF)/B/eco/
 	cp $(foreach round,$(REVB_ROUNDS),$(wildcard eco/revb_round_$(round).tcl)) \
-		$(foreach round,$(REVC_ROUNDS),eco/revc_round_$(round).tcl) $(HANDOFF)/C/eco/
+		$(foreach round,$(REVC_ROUNDS),$(wildcard eco/revc_round_$(round).tcl)) $(HANDOFF)/C/eco/
 	bash scripts/eco_rounds.sh $(WORK) '$(REVB_ROUNDS)' build/handoff-work/rounds '$(REVC_ROUNDS)' > $(HANDOFF)/eco_rounds.csv
 	for revision in A B C; do cp $(HANDOFF)/eco_rounds.csv $(HANDOFF)/$$revision/eco/ || exit 1; done
 	$(MAKE) --no-print-directory check-models
@@ -382,7 +427,7 @@ handoff: fix_a revb revc
 .PHONY: check-models
 check-models:
 	status=0; \
-	NUM_CORES=$(NUM_CORES) bash scripts/check_models.sh $(HANDOFF)/A $(FIX_A) || status=1; \
+	NUM_CORES=$(NUM_CORES) bash scripts/check_models.sh $(HANDOFF)/A $(FIX2_A) || status=1; \
 	NUM_CORES=$(NUM_CORES) bash scripts/check_models.sh $(HANDOFF)/B $(REVB) || status=1; \
 	NUM_CORES=$(NUM_CORES) bash scripts/check_models.sh $(HANDOFF)/C $(REVC) || status=1; \
 	cat $(HANDOFF)/A/model_check.csv > $(HANDOFF)/model_check.csv; \

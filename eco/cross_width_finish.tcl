@@ -1,4 +1,4 @@
-# Functional ECO 1 on a routed database, after eco/route_nets.py: fill, then
+# Functional ECOs on a routed database, after eco/route_nets.py: fill, then
 # the threshold-voltage swaps that setup needs, found on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -27,8 +27,8 @@ mkdir -p build/ci
 : >build/ci/failed
 start=$(date +%s)
 
-# The delivered RTL is the frozen RTL with functional ECO 1 applied
-make fix-rtl >build/ci/fix-rtl.log 2>&1 || echo "function" >>build/ci/failed
+# The delivered RTL is the frozen RTL with functional ECOs 1 and 2 applied
+make fix2-rtl >build/ci/fix-rtl.log 2>&1 || echo "function" >>build/ci/failed
 
 # The function group runs beside synthesis and placement, which use at most
 # two cores for most of their time

@@ -49,8 +49,9 @@ compare() {
 script_of() {
   case $1 in
     revb_1) echo eco/revb_round_1.tcl ;;
-    revc_*) echo "eco/revc_round_${1#revc_}.tcl" ;;
     revb_2 | fix_a) echo eco/cross_width.tcl ;;
+    revb_3 | revc_2 | fix2_a) echo eco/functional_eco_2.tcl ;;
+    revc_*) echo "eco/revc_round_${1#revc_}.tcl" ;;
     *) fail "no script known for $1" ;;
   esac
 }
@@ -60,11 +61,11 @@ share() {
 }
 
 # Revision B's rounds from revision A's hold ECO database, then revision C's
-# rounds from B's last, then revision A's functional ECO from the same
-# database as B. touched_in_all adds up the rounds of B, and of B and C, so a
-# cell touched in two rounds counts twice. touched_against_a compares the
-# round's database with revision A's hold ECO database directly, as sign-off's
-# [frozen] check does, so such a cell counts once.
+# rounds from B's round 2, then revision A's functional ECOs from the same
+# database as B. touched_in_all adds up the rounds of B, and of B's first two
+# and C's, so a cell touched in two rounds counts twice. touched_against_a
+# compares the round's database with revision A's hold ECO database directly,
+# as sign-off's [frozen] check does, so such a cell counts once.
 echo "revision,round,script,cells_resized,cells_added,cells_removed,cells_moved,nets_rerouted,touched_in_all,share_of_revision_a_pct,touched_against_a"
 dump "$results/eco/6_final.odb" "$out/eco.txt"
 previous="$out/eco.txt"
@@ -83,15 +84,23 @@ round() {
   previous="$out/$variant.txt"
 }
 
+# Revision C starts from round 2 of revision B
+c_start=2
+start_total=0
 for number in $rounds; do
   round B "revb_$number" "$number"
+  if [ "$number" -eq "$c_start" ]; then
+    start_total=$total
+  fi
 done
+[ -s "$out/revb_$c_start.txt" ] || fail "revision C starts from revb_$c_start, which is not among the rounds"
+previous="$out/revb_$c_start.txt"
+total=$start_total
 for number in $c_rounds; do
   round C "revc_$number" "$number"
 done
 
-dump "$results/fix_a/6_final.odb" "$out/fix_a.txt"
-counts=$(compare "$out/eco.txt" "$out/fix_a.txt") || fail "cannot compare revision A's functional ECO with the database before it"
-read -r resized added removed moved rerouted <<< "$counts"
-total=$((resized + added + removed + moved))
-echo "A,fix,$(script_of fix_a),$resized,$added,$removed,$moved,$rerouted,$total,$(share $total),$total"
+previous="$out/eco.txt"
+total=0
+round A fix_a fix
+round A fix2_a fix2

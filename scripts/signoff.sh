@@ -4,8 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow_results=build/flow/results/asap7/iqme
-round="${IQME_REVB_ROUND:-2}"
-c_round="${IQME_REVC_ROUND:-1}"
+round="${IQME_REVB_ROUND:-3}"
+c_round="${IQME_REVC_ROUND:-2}"
 threads="${NUM_CORES:-8}"
 
 passed=0
@@ -50,15 +50,15 @@ checks() {
     openroad -exit -no_init -threads "$threads" scripts/check_floorplan.tcl
 }
 
-# Revision A with functional ECO 1, and the last rounds of revisions B and C,
+# Revision A with functional ECOs 1 and 2, and the last rounds of revisions B and C,
 # each on its own database. Earlier rounds keep the records of their own runs.
 # Two whole runs go side by side and share the cores. With three at once the
 # kernel stopped one routing check for memory (9.5 GB), so the third waits
 # for the first to end.
 tags=(iqme "iqme_b-$round" "iqme_c-$c_round")
 configs=(signoff/iqme.toml signoff/iqme_b.toml signoff/iqme_c.toml)
-settings=("results=$flow_results/fix_a" "round=$round" "round=$c_round")
-databases=("$flow_results/fix_a" "$flow_results/revb_$round" "$flow_results/revc_$c_round")
+settings=("results=$flow_results/fix2_a" "round=$round" "round=$c_round")
+databases=("$flow_results/fix2_a" "$flow_results/revb_$round" "$flow_results/revc_$c_round")
 side_by_side=2
 share=$(( threads / side_by_side > 2 ? threads / side_by_side : 2 ))
 
@@ -71,7 +71,7 @@ for index in "${!tags[@]}"; do
   pids+=($!)
 done
 
-step xcheck bash tests/xcheck/run.sh build/xcheck build/fix/rtl/rtl
+step xcheck bash tests/xcheck/run.sh build/xcheck build/fix2/rtl/rtl
 for index in "${!tags[@]}"; do
   checks "${tags[$index]}" "${databases[$index]}"
 done
