@@ -243,7 +243,7 @@ $(FIX2)/functional_eco_2_logic.json: eco/functional_eco_2_logic.sv eco/functiona
 	for group in SIMPLE AO OA INVBUF; do zcat $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_LVT_SS_nldm_2*.lib.gz > $(FIX2)/$$group.lib; done
 	yosys -q -l $(FIX2)/map.log eco/functional_eco_2_logic.ys
 
-FIX2_INPUTS := flow/config.mk eco/functional_eco_2.tcl eco/route_nets.py eco/check_routes.py eco/cross_width_finish.tcl eco/apply_swaps.tcl eco/functional_eco_2_logic.sv eco/functional_eco_2_logic.ys constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
+FIX2_INPUTS := flow/config.mk eco/functional_eco_2.tcl eco/cell_overlaps.py eco/route_nets.py eco/check_routes.py eco/cross_width_finish.tcl eco/apply_swaps.tcl eco/functional_eco_2_logic.sv eco/functional_eco_2_logic.ys constraints/iqme_interface.sdc /opt/signoff/sdc.tcl
 $(eval $(call stamp,fix2_synth,$(FIX2_FILES) $(SDC) flow/config.mk flow/synth_keep.tcl,$(FIX2_RTL)/design.json,$(SYNTH_SETTINGS)))
 $(eval $(call stamp,fix2_a,$(FIX2_INPUTS) constraints/iqme_flow.sdc,$(STAMPS)/fix_a,$(ORFS_SETTINGS)))
 $(eval $(call stamp,revb_3,$(FIX2_INPUTS) constraints/iqme_b_flow.sdc,$(STAMPS)/revb_2,$(ORFS_SETTINGS)))
@@ -412,7 +412,7 @@ handoff: fix2_a revb revc
 	for revision in A B C; do \
 		mkdir -p $(HANDOFF)/$$revision/eco && \
 		cp eco/cross_width.patch eco/cross_width.tcl eco/cross_width_fix.sv eco/cross_width_fix.ys \
-			eco/functional_eco_2.patch eco/functional_eco_2.tcl eco/functional_eco_2_logic.sv eco/functional_eco_2_logic.ys \
+			eco/functional_eco_2.patch eco/functional_eco_2.tcl eco/functional_eco_2_logic.sv eco/functional_eco_2_logic.ys eco/cell_overlaps.py \
 			$(HANDOFF)/$$revision/eco/ || exit 1; \
 	done
 	cp $(foreach round,$(REVB_ROUNDS),$(wildcard eco/revb_round_$(round).tcl)) $(HANDOFF)/B/eco/

@@ -219,3 +219,48 @@ A reading of release 1.0 (README, verification page, integration notes, hand-off
      - low
      - The RTL already shifts right by one for z = 0 (it shifts a 41-bit copy by z). The specification now says so, and the verification page lists that case with bits 38 and 39 as not tested.
      - Not tested: no bench frame is longer than 1,024 chirps
+
+Functional ECO 2
+----------------
+
+A simulation of the delivered RTL at its ports against the interface specification found H1 and H2, which functional ECO 2 fixes on all three revisions. A review of that change, given the requirements, the specification and the change, worked every timing of a ``clk`` reset against a matrix write in each stage of its path, power-up with random state, scan shift and the netlist script's equations, and found H3 to H6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - H1
+     - A ``MATRIX_DATA`` write that the ``clk`` side takes one or two edges before the domain enters reset is lost with no flag: the reset clears ``matrix_write`` and the matrix port's chip and write enables after the command crossing has acknowledged the write. ``MATRIX_ADDR`` has advanced, so software sees nothing, and every later solve uses the old element.
+     - high
+     - Functional ECO 2 (``eco/functional_eco_2.patch``). The three registers have no reset. The crossing's received flag, which the reset clears, flushes them within three edges, so a 4-cycle reset empties the path. A write that reaches the port in the reset is carried out, and solver reads are held off in it.
+     - ``test=resets`` (seeds 1 and 3): the domain enters reset at each of the ten ``clk`` edges after the write's ring edge, for 4 and 30 cycles, each followed by a solve checked bit for bit. It fails on the RTL with functional ECO 1 at one and two edges after the take and passes with functional ECO 2. Sign-off on all three revisions: run r23
+   * - H2
+     - ``ZERO_CHAINS`` read during a solve returns the solver's working bits (0x01, 0x02, 0x04 ... in turn), which are neither the old nor the new value.
+     - medium
+     - Functional ECO 2. The working bits stay in the solver, and new flops (``u_solver.kept_chains``) take them with ``solve_done``, at the edge that sets ``STATUS.DONE``. The specification says so.
+     - ``test=zero_chain``: ``ZERO_CHAINS`` read back to back through a whole solve (160 reads), old or new value only. It fails on the RTL with functional ECO 1 and passes with functional ECO 2. A frame with one silent chain followed by a ``clk`` reset checks the new register's reset
+   * - H3
+     - The new flops are sinks on existing clock tree leaves, and three flops without reset take the synthesized netlist's names, so sign-off's ``[frozen]`` clock tree check would fail on all three revisions while the reason claimed a release.
+     - medium
+     - Each ``[frozen]`` table lists those flops under ``except``. The tree's cells and places are unchanged, and skew and insertion delay are measured again on each database.
+     - Trial on revision A's hold ECO database: ``frozen`` passed with 14 sink changes allowed. Run r23 on the three revisions
+   * - H4
+     - A write refused because the block is busy, taken just before a ``clk`` reset, leaves no trace: the reset clears ``STATUS.MATRIX_REFUSED`` before the ring's copy shows it.
+     - low
+     - No design change. The reset clears every ``STATUS`` flag as specified. The interface specification now tells software to reload the matrix after every ``clk`` reset that it sees.
+     - Not tested at the ports
+   * - H5
+     - A write still crossing when a ring reset drops its request is lost with no flag if a ``clk`` reset also holds off its take, so "written whatever edge the reset enters at" was false then.
+     - low
+     - No design change. The ring reset sets ``MATRIX_LOAD`` again, so no solve uses the incomplete matrix. The interface specification states the exception.
+     - Not tested at the ports
+   * - H6
+     - ``make xcheck``, ``make prefetch`` and ``make counters`` ran on the RTL with functional ECO 2 but depended on the copy with ECO 1 only, so on a clean checkout they failed, and after a change to the patch they tested the old copy.
+     - low
+     - All three depend on the copy with both patches (``make fix2-rtl``).
+     - CI runs all three from a clean checkout

@@ -9,6 +9,7 @@
 # chain. New cells go into free sites with every other cell locked, and only
 # nets whose pins changed are routed again.
 
+set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FASTROUTE_TCL)
@@ -488,6 +489,34 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
+# Held nets whose wires touch the metal of a new cell, which the router
+# would not see (eco/cell_overlaps.py, in a session of its own)
+set cells [open $::env(RESULTS_DIR)/6_0_fix_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $cells [$inst getName]
+  }
+}
+close $cells
+write_db $::env(RESULTS_DIR)/6_0_fix_overlaps.odb
+exec openroad -python -exit $::eco_dir/cell_overlaps.py $::env(RESULTS_DIR)/6_0_fix_overlaps.odb \
+  $::env(RESULTS_DIR)/6_0_fix_cells.txt $::env(RESULTS_DIR)/6_0_fix_overlaps.txt >@ stdout 2>@ stderr
+set overlaps [open $::env(RESULTS_DIR)/6_0_fix_overlaps.txt]
+set crossing 0
+while {[gets $overlaps name] >= 0} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name"
+  }
+  if {![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr crossing
+  }
+}
+close $overlaps
+file delete $::env(RESULTS_DIR)/6_0_fix_overlaps.odb
+puts "eco: $crossing held nets touch new cells"
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
