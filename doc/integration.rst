@@ -1,12 +1,19 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with its own clock tree, in three revisions built from the same RTL. Revision A runs ``clk`` at 1.02 GHz (0.980 ns), revision B at 1.06 GHz (0.943 ns) and revision C at 1.10 GHz (0.909 ns). All three carry functional ECO 1, which fixes the imaginary cross sums at their positive limit (``eco/cross_width.patch``): 194 cells in free sites and their nets, the same in every revision (192 cells of the patch's logic and 2 buffers on one of its nets that was over the slew limit). Revision B differs from A in the threshold voltage of the cells that its timing rounds swapped, and revision C differs from B in the same way, so all three have the same outline, pins, macros, clock tree and wires outside functional ECO 1. Four copies serve the SoC's 32 receive chains, each with its own range FFT stream, tap stream, frame strobe and interrupt, and all four on one register ring.
+The block is delivered as a hard macro with its own clock tree, in three revisions built from the same RTL. Revision A runs ``clk`` at 1.02 GHz (0.980 ns), revision B at 1.06 GHz (0.943 ns) and revision C at 1.10 GHz (0.909 ns). All three carry functional ECO 1, which fixes the imaginary cross sums at their positive limit (``eco/cross_width.patch``): 194 cells in free sites and their nets, the same in every revision (192 cells of the patch's logic and 2 buffers on one of its nets that was over the slew limit). All three also carry functional ECO 2 (``eco/functional_eco_2.patch``, below). Revision B differs from A in the threshold voltage of the cells that its timing rounds swapped, and revision C differs from B in the same way, so all three have the same outline, pins, macros, clock tree and wires outside the functional ECOs. Four copies serve the SoC's 32 receive chains, each with its own range FFT stream, tap stream, frame strobe and interrupt, and all four on one register ring.
+
+Functional ECO 2
+----------------
+
+Functional ECO 2 changes two behaviours at the ring, the same in every revision. A ``MATRIX_DATA`` write that the ``clk`` side has taken is written into the matrix even if the ``clk`` domain enters reset one or two cycles later, where it was lost before. ``ZERO_CHAINS`` changes once per solve, at the edge that sets ``STATUS.DONE``, where it showed the solver's working bits during a solve before. Software that reloads the matrix after every ``clk`` reset and reads ``ZERO_CHAINS`` after ``DONE`` sees no difference.
+
+In the layout it is 37 new cells and their nets in each revision: 29 cells of logic, 8 scan flops (``u_solver.kept_chains``) on existing leaves of the clock tree, and no buffer, with 2 cells of old logic removed. Three flops that lose their reset take their names from the synthesized netlist (``$_DFF_P_`` in place of ``$_SDFF_PN0_``). Each new flop follows its working bit (``u_solver.zero_chains``) in that bit's scan chain, so eight chains are one flop longer. The test program must take the chains from the delivered netlist of the revision it tests.
 
 Revision C against revision B
 -----------------------------
 
-Revision C is revision B's delivered database with 886 cells swapped to a faster threshold voltage (round 1 of revision C, ``eco/revc_round_1.tcl``): 565 from LVT to SLVT, 318 from RVT to LVT and 3 from RVT to SLVT. Every swapped cell keeps its footprint and pins, so the outline, pins, abstract, macros, clock tree and wires are those of revision B. For the SoC the differences are these:
+Revision C is revision B's round 2 database with 886 cells swapped to a faster threshold voltage (round 1 of revision C, ``eco/revc_round_1.tcl``): 565 from LVT to SLVT, 318 from RVT to LVT and 3 from RVT to SLVT. Its round 2 is functional ECO 2, the same change as revision B's round 3. Every swapped cell keeps its footprint and pins, so the outline, pins, abstract, macros, clock tree and wires are those of revision B. For the SoC the differences are these:
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +45,7 @@ The ring, ``ring_clk`` and the shift mode, with their budgets, are the same in e
 Views
 -----
 
-``make handoff`` writes the views of each revision into ``build/handoff/A/``, ``build/handoff/B/`` and ``build/handoff/C/``. Each comes from ``scripts/handoff.sh`` on the final database of its revision (A after its hold ECO stage and functional ECO 1, B after its round 2, which is functional ECO 1, and C after its round 1).
+``make handoff`` writes the views of each revision into ``build/handoff/A/``, ``build/handoff/B/`` and ``build/handoff/C/``. Each comes from ``scripts/handoff.sh`` on the final database of its revision (A after its hold ECO stage and functional ECOs 1 and 2, B after its round 3, which is functional ECO 2, and C after its round 2, which is functional ECO 2 as well).
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +69,7 @@ Views
    * - ``iqme_pins.csv``
      - every pin with its edge, layer and position
    * - ``eco/``
-     - the functional ECO's patch and scripts, the round scripts that led to the revision (B's for B, B's and C's for C), and ``eco_rounds.csv``, the cells that each ECO touched, measured against the database before it and against revision A's
+     - the functional ECOs' patches and scripts, the round scripts that led to the revision (B's for B, B's and C's for C), and ``eco_rounds.csv``, the cells that each ECO touched, measured against the database before it and against revision A's
    * - ``model_check.csv``
      - each timing model against the flat database, port by port
 

@@ -279,7 +279,7 @@ Targets
    * - Revision B
      - RTL, outline, pins, macros and clock tree of revision A kept. ECO rounds may resize, swap threshold voltage, add buffers and move cells, and touch at most 5% of revision A's instances over all rounds (2,607 of 52,155). Each round is signed off
    * - Revision C
-     - revision B's delivered database (round 2) continued by further ECO rounds under the same rules. The 5% covers every round after revision A's freeze, revision B's two included, so revision C's rounds may touch at most 2,331 more instances
+     - revision B's round 2 database continued by further ECO rounds under the same rules. The 5% covers every round after revision A's freeze, revision B's first two included, so revision C's rounds may touch at most 2,331 more instances
 
 Floorplan
 ---------
@@ -313,7 +313,7 @@ The grid has M1 and M2 followpins, M5 straps of 0.12 um and M6 straps of 0.288 u
 Revision C
 ----------
 
-Revision C is a 1.10 GHz speed grade (``clk`` at 0.909 ns) reached by timing ECO rounds on revision B's delivered database. The RTL with functional ECO 1, the outline, pins, macros and clock tree stay as they are, and revisions A and B stay as released. Only ``clk``'s period and setup uncertainty change, and with them the port budgets that the specification gives as a share of the period. The setup uncertainty is 3% of the new period, as revision C's sign-off limits fix it, so revision A's 29.4 ps stays with revisions A and B. The ring, its 4.5 ns budgets and the shift mode are those of revision A.
+Revision C is a 1.10 GHz speed grade (``clk`` at 0.909 ns) reached by timing ECO rounds on revision B's round 2 database. The RTL with functional ECO 1, the outline, pins, macros and clock tree stay as they are, and revisions A and B stay as released. Functional ECO 2 later changes the RTL of all three revisions alike, as round 3 of revision B and round 2 of revision C, and adds eight flops as sinks on existing clock tree leaves. Only ``clk``'s period and setup uncertainty change, and with them the port budgets that the specification gives as a share of the period. The setup uncertainty is 3% of the new period, as revision C's sign-off limits fix it, so revision A's 29.4 ps stays with revisions A and B. The ring, its 4.5 ns budgets and the shift mode are those of revision A.
 
 .. list-table:: Revision C's ``clk`` budgets in functional mode
    :header-rows: 1

@@ -3,7 +3,7 @@ Verification
 
 The top-level testbench (``tb/iqme_tb.sv``) was written from the specification, not from the RTL. It drives the block only at its ports, reads registers over the ring like software, and checks every tap stream bit for bit against the reference model (``model/iqme_model.py``). The model is written in Python from the specification's arithmetic and frame rules. ``model/gen_cases.py`` writes each run's stimulus script, profiles, matrices and expected results into ``tests/cases/``, and ``model/check_model.py`` holds the model to hand-worked cases (rounding at its limits, the seed table, two Newton steps, the normalization, a pair, a projection and a blend).
 
-The sign-off command runs the bench under Verilator once for each run in ``design.json``. The whole set takes about 15 s, most of it the full-length frame. The RTL under test is the frozen RTL with functional ECO 1 applied (``make fix-rtl``), which is what both revisions' databases implement.
+The sign-off command runs the bench under Verilator once for each run in ``design.json``. The whole set takes about 15 s, most of it the full-length frame. The RTL under test is the frozen RTL with functional ECOs 1 and 2 applied (``make fix2-rtl``), which is what every revision's database implements.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -23,16 +23,16 @@ The sign-off command runs the bench under Verilator once for each run in ``desig
    * - ``test=matrix``
      - A matrix write during a solve is refused (R4), a reload started about 2,000 cycles before a frame end, a reload with ``clk`` slower than ``ring_clk``, ``STATUS`` writes at the shortest spacing with ``clk`` nearly stopped (``COMMAND_BUSY``).
    * - ``test=resets`` (seeds 1 and 3)
-     - ``rst_n`` alone in mid-burst, during a solve and during a tap stream (S2), with a beat at the first edge after the reset; ``ring_rst_n`` alone during a packet for a node downstream, released mid-packet (R6); ``MATRIX_LOAD`` and the old matrix after a ``clk`` reset alone and after a ring reset alone (S3).
+     - ``rst_n`` alone in mid-burst, during a solve and during a tap stream (S2), with a beat at the first edge after the reset; ``ring_rst_n`` alone during a packet for a node downstream, released mid-packet (R6); ``MATRIX_LOAD`` and the old matrix after a ``clk`` reset alone and after a ring reset alone (S3). A ``MATRIX_DATA`` write with the ``clk`` domain entering reset at each of the ten ``clk`` edges after the write's ring edge, for 4 and 30 cycles, each followed by a one-chirp solve whose taps are checked bit for bit (H1).
    * - ``test=ring`` (seeds 1 and 4)
      - Status and counter reads at several clock phases against the values expected then (R5), unmapped addresses and writes of read-only registers, runs of 5, 7 and 8 bytes, packets for other nodes.
    * - ``test=zero_chain``
-     - A chain with zero input for several frames after convergence keeps its taps and sets its ``ZERO_CHAINS`` bit (R9).
+     - A chain with zero input for several frames after convergence keeps its taps and sets its ``ZERO_CHAINS`` bit (R9). ``ZERO_CHAINS`` read back to back through a whole solve, each read the old or the new value (H2), and its reset after a frame with one silent chain.
 
 Mutants and coverage
 --------------------
 
-With ``LANES`` = 3 the bench catches all 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. Lines are covered to 99.6% (802 of 805) and branches to 99.5% (386 of 388). These figures are for the RTL with functional ECO 1. The three lines not reached are a snapshot arrival in the same solver cycle as a pop, which cannot happen (see below), and the unreachable default of a case statement in frame control.
+With ``LANES`` = 3 the bench catches all 30 mutants drawn over all modules and 18 of the 20 drawn in control logic. Lines are covered to 99.6% (798 of 801) and branches to 99.5% (385 of 387). These figures are for the RTL with functional ECOs 1 and 2. The draw placed no mutant in the logic that functional ECO 2 changed, so hand-made mutants of it were run: loading ``ZERO_CHAINS`` in every cycle fails ``test=zero_chain``, the new register without its reset fails it as well, and the matrix write path with its reset restored is the RTL before the change, which fails ``test=resets``. The three lines not reached are a snapshot arrival in the same solver cycle as a pop, which cannot happen (see below), and the unreachable default of a case statement in frame control.
 
 The SRAM models in ``tb/models/`` fail a run when a macro is clocked with its chip enable low, because every SRAM clock passes an ICG enabled by that chip enable. The check starts at a macro's first access after its chip enable has been low for 16 ns, as it is through every reset, so a random power-up state cannot trip it at gate level. It is active in every testbench run on the RTL and on both netlists, which keep ``scan_en`` low, and it is off in the scan shift simulation, which opens every gate. With the test enable of the c0 profile macro's clock gate tied high, every run fails with ``ERROR at 1171.590 ns: iqme_tb.dut.u_profile_c0.u_macro clocked with ce_in low``. This check catches the mutant that survived before it ("test enable of one SRAM clock gate stuck at 1").
 
@@ -59,6 +59,11 @@ Functional ECO 1
 ----------------
 
 The full-length frame failed on the frozen RTL. Where all four rounded values of a pair are -2048, a*d + b*c is +2^23, which the lane's 24-bit imaginary part holds as -2^23, and a subband of eight such pairs sums to +2^26, which the 27-bit subband sum holds as -2^26. Every tap of the frame was wrong (first error at clk cycle 1,230,236, tap 0 of chain 0 reads (-278, -1525) against the model's (-1326, -1379)). The short frames of ``test=limits`` hid it, because their matrix saturates the projection. The fix is ``eco/cross_width.patch``, applied to a copy of the RTL, and the netlist change on both routed databases (``eco/cross_width.tcl``). The bench, coverage and mutants run on the patched RTL, and the sign-off command proves each patched netlist against it. In run r14 (a clean checkout of commit 0da6f22) sign-off passed equivalence, timing, the frozen table, the bench and every electrical limit on both patched revisions, and failed routing and DRC at 39 places in the patch's area, where routed wire ends stand too close to held ones (D6 in the design review). The route stage now clears those places, and both patched revisions passed the whole sign-off in run r15, and again from a clean checkout in run r16 (release 1.0.1).
+
+Functional ECO 2
+----------------
+
+The two new tests failed on the RTL with functional ECO 1. With the ``clk`` domain entering reset one or two edges after the clk side took the write, the element was lost (``tap 5 (chain 0, tap 5) is (3827, -1122), model (3892, -1029)``), and ``ZERO_CHAINS`` read 0x02, 0x04 and 0x08 during a solve that kept no chain. The fix is ``eco/functional_eco_2.patch`` on the copy with functional ECO 1, and the netlist change on all three routed databases (``eco/functional_eco_2.tcl``). Four checks inside the test fail when the reset does not enter at the intended edge or the write is not carried out before the reset ends, and each was seen to fail once on a copy of the bench with that timing broken. The test counts edges for this RTL, in which the clk side takes a write at the third edge after its ring edge, so a synchronizer one stage deeper would leave the sweep only six edges after the take.
 
 Counter limits
 --------------
@@ -141,3 +146,6 @@ Not tested
 - Full-length frames of other data than the limit values, and frames between 24 and 1,024 chirps.
 - The sums' bits 38 and 39, and the sweep's right shift for a power sum of 2^39 or more. Only frames of 2,048 or more full-scale chirps set them, and the longest bench frame has 1,024, so a 38-bit sum would also pass it.
 - Scan shift, which has its own simulation on the stitched netlist.
+- How soon after a ``clk`` reset a write that was crossing is carried out. The interface specification gives no bound, and the bench only requires it before the next strobe, at least 1,170 ``clk`` cycles after the reset.
+- A write refused just before a ``clk`` reset (H4) and a write dropped by a ring reset while a ``clk`` reset holds it off (H5).
+- ``STATUS.ZERO_CHAIN`` during a solve. The bench accepts either value until ``DONE``, although the specification sets it with ``DONE``.

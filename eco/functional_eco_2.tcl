@@ -5,9 +5,9 @@
 # drops the reset from the matrix write path and loads eight new flops,
 # u_solver.kept_chains, from the working zero-chain bits with solve_done. The
 # status crossing then takes the new flops in place of the working bits. Each
-# new flop sits next to its working bit and follows it in that bit's scan
-# chain. New cells go into free sites with every other cell locked, and only
-# nets whose pins changed are routed again.
+# new flop sits next to its working bit and joins a scan chain near it. New
+# cells go into free sites with every other cell locked, and only nets whose
+# pins changed are routed again.
 
 set ::eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -200,27 +200,81 @@ for {set bit 0} {$bit < 8} {incr bit} {
   puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves to kept_chains\[$bit\]"
 }
 
-# Scan: the new flop follows its working bit in that bit's chain
-for {set bit 0} {$bit < 8} {incr bit} {
-  set net [pin_net "u_solver.zero_chains\[$bit\]" QN]
+# Scan chains on clk, each a list of flops from scan_in to scan_out
+proc scan_next {net} {
   set next {}
   foreach iterm [buffered_sinks $net] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [lsearch -exact $new_flops [$iterm getInst]] < 0} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend next $iterm
     }
   }
   foreach each [buffered_nets $net] {
-    if {[llength [$each getBTerms]]} {
-      fail "zero_chains\[$bit\] ends a scan chain"
+    foreach bterm [$each getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend next port
+      }
     }
   }
-  if {[llength $next] != 1} {
-    fail "zero_chains\[$bit\] feeds [llength $next] scan inputs"
+  return $next
+}
+
+set chains {}
+for {set index 0} {$index < 15} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "no scan_in\[$index\]"
   }
-  set si_net [[lindex $next 0] getNet]
-  [lindex $next 0] disconnect
-  [lindex $next 0] connect [lindex $kept_nets $bit]
-  [[lindex $new_flops $bit] findITerm SI] connect $si_net
+  set chain {}
+  set next [scan_next [$port getNet]]
+  while {$next ne "port"} {
+    if {[llength $next] != 1} {
+      fail "scan chain $index forks or stops after [llength $chain] flops"
+    }
+    set inst [[lindex $next 0] getInst]
+    lappend chain $inst
+    set next [scan_next [[$inst findITerm QN] getNet]]
+  }
+  lappend chains $chain
+}
+
+# Each new flop joins one of the shortest chains, after the flop of that
+# chain nearest to it that does not end the chain, so the chains stay
+# balanced within one flop
+for {set bit 0} {$bit < 8} {incr bit} {
+  set inst [lindex $new_flops $bit]
+  lassign [$inst getLocation] x y
+  set shortest [tcl::mathfunc::min {*}[lmap chain $chains {llength $chain}]]
+  set best ""
+  for {set index 0} {$index < 15} {incr index} {
+    set chain [lindex $chains $index]
+    if {[llength $chain] != $shortest} {
+      continue
+    }
+    for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+      lassign [[lindex $chain $position] getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $index $position $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no scan chain for kept_chains\[$bit\]"
+  }
+  lassign $best index position distance
+  set chain [lindex $chains $index]
+  set before_flop [lindex $chain $position]
+  set next [scan_next [[$before_flop findITerm QN] getNet]]
+  if {[llength $next] != 1 || $next eq "port"} {
+    fail "[$before_flop getName] feeds [llength $next] scan inputs"
+  }
+  set si [lindex $next 0]
+  set si_net [$si getNet]
+  $si disconnect
+  $si connect [lindex $kept_nets $bit]
+  [$inst findITerm SI] connect $si_net
+  lset chains $index [linsert $chain [expr {$position + 1}] $inst]
+  puts "eco: kept_chains\[$bit\] joins scan chain $index after [$before_flop getName], [expr {$distance / 1000.0}] um away"
 }
 
 # Synchronized reset: the copy of rst whose buffer lies nearest the working bits
@@ -445,7 +499,20 @@ foreach corner {slow fast} {
 }
 puts "eco: hold before repair"
 report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Hold buffers go on new nets only, but the resizer refuses a buffer whose
+# loads are held cells, so the cells are released and their masters checked
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 10
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    fail "hold repair resized $name"
+  }
+}
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
