@@ -28,14 +28,14 @@ Revision C is revision B's round 2 database with 886 cells swapped to a faster t
      - 40%, 45% and 50% of 0.943 ns
      - 40%, 45% and 50% of 0.909 ns (see Port budgets)
    * - Worst setup and hold inside, sign-off
-     - +5.2 ps, +5.4 ps (run r16)
-     - +5.0 ps, +5.4 ps (run r20)
+     - +5.2 ps, +5.4 ps (run r23)
+     - +5.0 ps, +5.4 ps (run r23)
    * - SLVT cells
      - 128 (0.2%)
      - 696 (1.3%)
    * - Power on ``test=workload``
      - 74.1 mW at 0.943 ns
-     - 75.3 mW at 0.909 ns
+     - 75.4 mW at 0.909 ns
    * - Static drop, VDD and VSS
      - 0.81% and 0.86%
      - 0.82% and 0.87%
@@ -124,7 +124,7 @@ The model must be written before anything else in its session times the design. 
 
 ``make check-models`` compares each model with the flat database (``scripts/check_models.sh``, run by ``make handoff`` too). For each revision, mode and corner, it times the final database with its SPEF, the corner's Liberty and the hand-off SDC of the mode, and a wrapper netlist that instantiates ``iqme`` with every port brought straight out, with the two models of the corner and the same SDC. In the wrapper, a port delay that counts from a reference pin counts from the clock port instead, with the pin's arrival on the flat database added (late for max delays, early for min delays), and the commands on inner pins are left out. Every port's worst setup and hold slack must then agree within 10 ps, because the largest error of the model format itself is the 8.2 ps of the ``ring_clk`` pin driven as one lumped load, while leaving out the derates moves 437 of the 460 port slacks at FF by more than that. A port with a path on one side only, or a missing file, fails the check. ``rst_n`` and ``ring_rst_n`` are bounded only by ``set_max_delay`` to their synchronizers, which the model cannot carry, so they are listed and left out.
 
-The table gives the check on release 1.0's databases (revision A's hold ECO database and revision B's round 1). On the databases with functional ECO 1 of run r14 (commit 0da6f22, before the routing fix of D6 in the review), it passed on both revisions, both modes and both corners with 230 ports each, and its largest differences were 8.18 ps at SS (``ring_out_data[2]`` setup) and 4.93 ps at FF (``ring_out_data[0]`` setup). On the signed-off databases of run r15 they were 8.19 ps and 4.93 ps (``ring_out_data[1]``), again on both revisions, and the same in the clean-checkout run r16 of release 1.0.1. On revision C's database it passed in both modes and both corners with the same largest differences, 8.19 ps at SS (``ring_out_data[2]`` setup) and 4.93 ps at FF (``ring_out_data[1]`` setup), because no swap lies on a ring path (``make handoff`` on the database of run r20).
+The table gives the check on release 1.0's databases (revision A's hold ECO database and revision B's round 1). On the databases with functional ECO 1 of run r14 (commit 0da6f22, before the routing fix of D6 in the review), it passed on both revisions, both modes and both corners with 230 ports each, and its largest differences were 8.18 ps at SS (``ring_out_data[2]`` setup) and 4.93 ps at FF (``ring_out_data[0]`` setup). On the signed-off databases of run r15 they were 8.19 ps and 4.93 ps (``ring_out_data[1]``), again on both revisions, and the same in the clean-checkout run r16 of release 1.0.1. On revision C's database it passed in both modes and both corners with the same largest differences, 8.19 ps at SS (``ring_out_data[2]`` setup) and 4.93 ps at FF (``ring_out_data[1]`` setup), because no swap lies on a ring path (``make handoff`` on the database of run r20). On the databases with functional ECO 2 it passed on all three revisions, in both modes and both corners, with the same largest differences, 8.19 ps at SS and 4.93 ps at FF (run r23).
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ Pins
 Clocks and resets
 -----------------
 
-``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 315.9 ps at SS with extracted parasitics, with a skew of 44.0 ps over every sink, the same in every delivered revision (runs r16 and r20), because the ECO rounds leave the tree alone. Before functional ECO 1 it was 315.7 ps and 43.8 ps (runs r10 and r11). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
+``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 316.3 ps at SS with extracted parasitics, with a skew of 44.4 ps over every sink, the same in every delivered revision (run r23), because the ECO rounds leave the tree's cells alone. Functional ECO 2 adds eight sinks to existing leaves and routes those leaves again. Before it the figures were 315.9 ps and 44.0 ps (runs r16 and r20), and before functional ECO 1 315.7 ps and 43.8 ps (runs r10 and r11). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
 
 These figures hold for the sign-off driver on ``clk``, a ``BUFx4_ASAP7_75t_R`` with a sharp input edge, which gives a slew of 24.5 ps at SS and 13.0 ps at FF at the input of the first clock buffer. A slower edge at the pin delays the whole tree, and the timing models do not follow it. The slack of paths inside the block does not change, because they share the root and trunk. Run r17 (``make clock-drive``) measured this on revisions A and B, and the same command on revision C's database of run r20 gave the same arrivals, +5.05 ps setup and +5.38 ps hold for every driver.
 
@@ -324,13 +324,13 @@ The supply pins are the M8 and M9 straps of the mesh, which the SoC's grid joins
      - Revision B
      - Revision C
    * - Power
-     - 72.9 mW (run r10)
-     - 74.1 mW (run r11)
-     - 75.3 mW (run r20)
+     - 73.0 mW (run r23)
+     - 74.1 mW (run r23)
+     - 75.4 mW (run r23)
    * - Static drop, VDD and VSS
-     - 0.80% and 0.85% (run r10)
-     - 0.81% and 0.86% (run r11)
-     - 0.82% and 0.87% (run r20)
+     - 0.80% and 0.85% (run r23)
+     - 0.81% and 0.86% (run r23)
+     - 0.82% and 0.87% (run r23)
 
 Estimates
 ---------
@@ -340,4 +340,4 @@ The SRAMs have typical views only. Every figure that includes them is an estimat
 Rebuilding
 ----------
 
-``make`` rebuilds every released database from the committed files into ``build/``: revision A from synthesis through routing and its hold ECO stage (``flow/eco.tcl``), then revision B's round 1 (``eco/revb_round_1.tcl``) on A's final database. It then applies functional ECO 1 to both: the patch to a copy of the RTL (``make fix-rtl``), whose synthesis (``make fix-synth``) is the netlist that sign-off proves the patched databases against, and the netlist change to A's database (``make fix_a``) and to B's round 1 database as B's round 2. Revision C's round 1 (``eco/revc_round_1.tcl``) then runs on B's round 2 database. A stage reruns only when the content of its inputs changes. ``make eco`` stops at released revision A, ``make revb`` builds revision B with both rounds and ``make revc`` revision C. ``make signoff`` signs off all three, and ``make handoff`` writes the views above.
+``make`` rebuilds every released database from the committed files into ``build/``: revision A from synthesis through routing and its hold ECO stage (``flow/eco.tcl``), then revision B's round 1 (``eco/revb_round_1.tcl``) on A's final database. It then applies functional ECO 1 to both: the patch to a copy of the RTL (``make fix-rtl``), whose synthesis (``make fix-synth``) is the netlist that sign-off proves the patched databases against, and the netlist change to A's database (``make fix_a``) and to B's round 1 database as B's round 2. Revision C's round 1 (``eco/revc_round_1.tcl``) then runs on B's round 2 database. Functional ECO 2 follows on all three: both patches to a copy of the RTL (``make fix2-rtl``), its synthesis (``make fix2-synth``), against which sign-off proves every delivered database, and the netlist change as ``fix2_a`` on revision A, round 3 of revision B and round 2 of revision C. A stage reruns only when the content of its inputs changes. ``make eco`` stops at revision A's hold ECO stage, ``make fix2_a`` builds revision A as delivered, ``make revb`` revision B with its three rounds and ``make revc`` revision C. ``make signoff`` signs off all three, and ``make handoff`` writes the views above.

@@ -236,3 +236,13 @@ Each row is one implementation run. Slack is at the slow corner (SS, 0.63 V, 100
      - 0
      - 6,856
      - 52,349
+   * - r23 functional ECO 2 on the three revisions (``fix2_a``, ``revb_3``, ``revc_2``), whole sign-off and hand-off (sign-off's figures, A / B / C)
+     - 39178f8
+     - sign-off, PASS
+     - +5.1 / +5.2 / +5.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,861
+     - 52,384
