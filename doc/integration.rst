@@ -218,9 +218,9 @@ Pins
 Clocks and resets
 -----------------
 
-``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 316.3 ps at SS with extracted parasitics, with a skew of 44.4 ps over every sink, the same in every delivered revision (run r23), because the ECO rounds leave the tree's cells alone. Functional ECO 2 adds eight sinks to existing leaves and routes those leaves again. Before it the figures were 315.9 ps and 44.0 ps (runs r16 and r20), and before functional ECO 1 315.7 ps and 43.8 ps (runs r10 and r11). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
+``clk`` comes from the PLL at the south-west corner, and the block's clock tree starts at that pin. The range FFT shares the clock root, so the SoC must balance its flops against the block's registers. The insertion delay from the ``clk`` pin is 316.4 ps at SS with extracted parasitics, with a skew of 44.5 ps over every sink, the same in every delivered revision (run r23), because the ECO rounds leave the tree's cells alone. Functional ECO 2 adds eight sinks to existing leaves and routes those leaves again. Before it the figures were 315.9 ps and 44.0 ps (runs r16 and r20), and before functional ECO 1 315.7 ps and 43.8 ps (runs r10 and r11). The timing models include this insertion delay. ``ring_clk`` is asynchronous to ``clk`` and runs at 100 MHz.
 
-These figures hold for the sign-off driver on ``clk``, a ``BUFx4_ASAP7_75t_R`` with a sharp input edge, which gives a slew of 24.5 ps at SS and 13.0 ps at FF at the input of the first clock buffer. A slower edge at the pin delays the whole tree, and the timing models do not follow it. The slack of paths inside the block does not change, because they share the root and trunk. Run r17 (``make clock-drive``) measured this on revisions A and B, and the same command on revision C's database of run r20 gave the same arrivals, +5.05 ps setup and +5.38 ps hold for every driver.
+These figures hold for the sign-off driver on ``clk``, a ``BUFx4_ASAP7_75t_R`` with a sharp input edge, which gives a slew of 24.5 ps at SS and 13.0 ps at FF at the input of the first clock buffer. A slower edge at the pin delays the whole tree, and the timing models do not follow it. The slack of paths inside the block does not change, because they share the root and trunk. Run r17 (``make clock-drive``) measured this on revisions A and B, and the same command on revision C's database of run r20 gave the same arrivals, +5.05 ps setup and +5.38 ps hold for every driver. The table gives those runs. On the databases with functional ECO 2 (run r23) the latest sink at SS comes 0.3 to 0.5 ps later (316.4 ps with the sign-off driver, 307.6 ps with ``BUFx12f_ASAP7_75t_R``), and the worst slack inside is the same for every driver: +5.06, +5.19 and +5.05 ps setup and +5.38 ps hold.
 
 .. list-table::
    :header-rows: 1

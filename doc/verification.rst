@@ -107,7 +107,7 @@ Four short scripts cover the targets that the sign-off command does not measure.
 Proved, simulated and not checked
 ---------------------------------
 
-The sign-off command proves some properties and samples others. The table gives the standing of each on the signed-off databases of revision A (run r10) and revision B (run r11), on the delivered databases with functional ECO 1 (run r16), and on revision C's (run r20), which all read the same except where a row names another run.
+The sign-off command proves some properties and samples others. The table gives the standing of each on the signed-off databases of revision A (run r10) and revision B (run r11), on the delivered databases with functional ECO 1 (run r16), on revision C's (run r20), and on the three databases with functional ECO 2 (run r23), which all read the same except where a row names another run.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ The table gives the sign-off figures of the three revisions as delivered, with f
 | Hold at SS and FF | +5.4 ps | +5.4 ps | +5.4 ps | r23 | met |
 | ECO rounds touch at most 5% of revision A's 52,155 instances | | 321 cells (0.62%) in three rounds | 1,201 cells (2.30%) in four rounds | r23 | met |
 | Ring clock 100 MHz; modes func and shift, `scan_en` timed in shift | met at SS, TT and FF | met at SS, TT and FF | met at SS, TT and FF | r23 | met |
-| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 44.4 ps, 316.3 ps (own script) | 44.4 ps, 316.3 ps (own script) | 44.4 ps, 316.3 ps (own script) | r23 | met |
+| Clock skew at most 80 ps, insertion delay at most 350 ps, at SS | 44.5 ps, 316.4 ps (own script) | 44.5 ps, 316.4 ps (own script) | 44.5 ps, 316.4 ps (own script) | r23 | met |
 | SLVT at most 28% of cells | 0.2% (own script) | 0.2% (own script) | 1.3% (own script) | r23 | met |
 | Die at most 42,215 um2, utilization 52%, 1.2:1 | 42,214 um2 (224.64 x 187.92 um), 51% | same outline | same outline | r23 | met |
 | Signals M1 to M7, supply M8 and M9 | routed wires and pins checked | same wires | same wires | r23 | met |
